@@ -1,0 +1,501 @@
+Interface
+=========
+
+The slice is one connection-tracking lookup engine. It holds an 8-way set-associative table of 256
+buckets, answers lookup, insert, update and age requests from the parser, and sends misses, evictions
+and aged-out entries to the slow path. This note gives everything that is seen at the ports and
+registers. The reference model (``model/ct_model.py``) follows it, and the testbench checks against it.
+
+Ports
+-----
+
+Every port except the APB group and ``pclk`` belongs to ``clk``. The request, response and slow-path
+groups sit on the south edge, the rest on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous input
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous input
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 1, 1
+     - request handshake; ``req_ready`` comes straight from a flip-flop
+   * - ``req_opcode``
+     - in
+     - 6
+     - [1:0] operation, [5:2] TCP state for INSERT and UPDATE
+   * - ``req_tenant``
+     - in
+     - 8
+     - tenant
+   * - ``req_action``
+     - in
+     - 20
+     - action index; AGE takes its bucket from [7:0]
+   * - ``req_key``
+     - in
+     - 144
+     - flow key
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - response handshake
+   * - ``rsp_status``
+     - out
+     - 4
+     - response code
+   * - ``rsp_tcp_state``, ``rsp_action``
+     - out
+     - 4, 20
+     - stored state and action (HIT only, else zero)
+   * - ``slow_valid``, ``slow_ready``
+     - out, in
+     - 1, 1
+     - slow-path handshake
+   * - ``slow_reason``
+     - out
+     - 2
+     - why the record was sent
+   * - ``slow_tenant``, ``slow_tcp_state``, ``slow_action``, ``slow_key``
+     - out
+     - 8, 4, 20, 144
+     - the record's fields
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - APB3 address (byte address, word aligned) and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - APB3 response
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains; ``scan_out`` is 0 in the RTL, and the chains are stitched in the layout
+
+Key layout, most significant field first: VNI 24, zone 16, source address 32, destination address 32,
+source port 16, destination port 16, protocol 8 (``req_key[143:120]`` is the VNI).
+
+Streams
+-------
+
+All three streams follow the usual valid/ready rules. A transfer happens on a rising edge of ``clk``
+at which valid and ready are both high. A source never withdraws a valid beat or changes it before it
+transfers. The slice keeps these rules on ``rsp_`` and ``slow_``, and the testbench keeps them on
+``req_``; the slice does not check them.
+
+Every accepted request gives exactly one response, and responses come in request order. A request gives
+at most one slow-path record, and records come in request order among themselves. The order between the
+response stream and the slow-path stream is free, so a receiver must not assume that a record arrives
+before or after the response of the same request.
+
+Slot phase
+~~~~~~~~~~
+
+Operations use two-cycle slots. A free-running toggle divides ``clk`` edges into even and odd ones, and
+``req_ready`` can be high only in the cycle before an even edge, so requests transfer only on even edges.
+A request offered in the other cycle waits one cycle. Two accepted requests are therefore at least two
+cycles apart. The toggle runs from the end of the core reset, so the first edge after initialisation at
+which ``req_ready`` is high is even; the testbench must not assume which absolute cycle that is.
+
+``req_ready`` is high exactly when all of the following hold for the coming even edge: the core is out of
+reset, initialisation and FLUSH are not running, ``CTRL.ENABLE`` is 1, no flush is waiting to start, no
+APB quota access has claimed the slot, and the response queue and the slow-path queue each have a place
+that no earlier request has reserved. With ``rsp_ready`` and ``slow_ready`` held high and no APB quota
+access, ``req_ready`` is high in every second cycle, which gives one operation every two cycles.
+
+Latency
+~~~~~~~
+
+Counting the edge at which a request transfers as edge 0, its response is written into the response
+queue at edge 5, and ``rsp_valid`` is high for it from edge 5, so it can transfer at edge 6 at the
+earliest. The hit latency is therefore 6 cycles, within the requirement of 7. A slow-path record can
+transfer at edge 6 at the earliest. Each output queue holds four records.
+
+Operations
+----------
+
+``req_opcode[1:0]`` selects the operation. The slice behaves as if operations ran one at a time in the
+order in which they were accepted: each one sees the table, counts, CLOCK hands and over-quota bits
+that every earlier operation left. The pipeline overlaps them, and forwards results between them so that
+this holds for operations on the same bucket or the same tenant in consecutive slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Operation
+   * - 0
+     - LOOKUP
+   * - 1
+     - INSERT
+   * - 2
+     - UPDATE
+   * - 3
+     - AGE
+
+Table
+~~~~~
+
+The bucket of a key is its hash (see Hash). Each bucket has ``WAYS`` ways (8 in this build). Each way
+holds one entry: key (144 bits), tenant (8), TCP state (4), timeout epoch (16) and action (20), and has a
+valid bit, a reference bit and an age bit. Each bucket has a CLOCK hand, a way number from 0 to WAYS-1.
+A key is present in a bucket when a valid way holds exactly that key. No key is ever held in two valid
+ways of one bucket.
+
+Times are in epochs. ``EPOCH`` is a register that software advances. An entry has expired when its
+timeout epoch lies before EPOCH, that is when the 16-bit difference ``timeout - EPOCH``, read as a signed
+number, is negative. New and renewed entries get the timeout epoch ``EPOCH + TIMEOUT`` (modulo 2^16).
+
+Quota
+~~~~~
+
+Each tenant ``t`` has a 16-bit count of the valid entries that it owns and a 16-bit limit. A tenant is
+*over quota* when count > limit, and *at its limit* when count = limit. After reset every limit is
+0xFFFF and every count is 0. Software sets limits over APB (see Registers). Inserting a new entry
+charges the inserting tenant (count + 1), and removing or evicting an entry credits its tenant
+(count - 1), both in the same operation. Since an insert is rejected at count >= limit, a charge never
+makes a tenant over quota; a tenant becomes over quota only when its limit is lowered below its count.
+
+LOOKUP
+~~~~~~
+
+If the key is present, the response is HIT with the entry's TCP state and action, and the way's
+reference and age bits are set. Otherwise the response is MISS, and a slow-path record with reason MISS
+carries the request's key, tenant, ``req_opcode[5:2]`` and action.
+
+INSERT
+~~~~~~
+
+1. Quota. If the inserting tenant's count >= its limit, the response is REJECT_QUOTA and nothing
+   changes, even when the key is present.
+2. Present key. If the key is present, the entry is updated as by UPDATE and the response is UPDATED.
+   A present key never takes a victim, and the count does not change.
+3. Free way. Otherwise the new entry goes into the lowest way that is not valid. The tenant is charged
+   and the response is INSERTED.
+4. CLOCK victim. If the bucket is full and holds an entry of an over-quota tenant, the CLOCK sweep
+   chooses the victim. The sweep looks at the ways in the order hand, hand+1, ... (modulo WAYS). The
+   first entry of an over-quota tenant whose reference bit is clear is the victim. Each entry of an
+   over-quota tenant with its reference bit set that the sweep passes before the victim gets its
+   reference bit cleared. If every entry of an over-quota tenant had its reference bit set, the sweep
+   clears all their reference bits and takes the first over-quota entry from the hand. The hand then
+   points at the way after the victim. Entries of tenants that are not over quota are never touched.
+5. Own oldest. If the bucket is full and holds no entry of an over-quota tenant, the victim is the
+   inserting tenant's own entry with the earliest timeout epoch, compared by the signed 16-bit value of
+   ``timeout - EPOCH``, ties going to the lowest way. The hand does not move.
+6. Otherwise the response is REJECT_FULL and nothing changes.
+
+With a victim (4 or 5), the victim goes to the slow path with reason EVICTED and its own key, tenant,
+state and action, and the new entry takes its way. The response is INSERTED_EVICT. The victim's tenant is
+credited and the inserter charged; when the victim is the inserter's own entry, the count does not
+change. A new entry has TCP state ``req_opcode[5:2]``, action ``req_action``, timeout epoch
+``EPOCH + TIMEOUT``, its reference bit set and its age bit clear.
+
+The over-quota state of a tenant that a victim credits changes at once: the next operation already sees
+it (second review, case R2-1).
+
+UPDATE
+~~~~~~
+
+If the key is present, the entry's TCP state and action are replaced by the request's, its timeout epoch
+is renewed, its reference bit is set, and the response is UPDATED. Otherwise the response is NOT_FOUND.
+The tenant field, the count and the age bit do not change. UPDATE never sends a slow-path record.
+
+AGE
+~~~
+
+AGE names its bucket in ``req_action[7:0]`` and ignores the key and tenant. It takes the lowest valid
+way that has expired. If that way's age bit is set, the entry saw traffic since the last AGE: its timeout
+epoch is renewed, the age bit is cleared, and the response is RENEWED. Otherwise the entry is removed
+(valid bit cleared), its tenant credited, a slow-path record with reason AGED carries its key, tenant,
+state and action, and the response is AGED. If no valid way has expired, the response is AGE_NONE and
+nothing changes. One AGE handles one entry, so software must send up to WAYS AGE requests to a bucket
+until it answers AGE_NONE, and must handle every entry within 32,767 epochs of its expiry; past that the
+signed difference wraps and the entry reads as live again. TIMEOUT is at most 0x7FFF for the same reason.
+
+Response codes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rsp_status``
+     - Name
+     - Operation
+   * - 0
+     - HIT
+     - LOOKUP, key present
+   * - 1
+     - MISS
+     - LOOKUP, key absent (slow-path record MISS)
+   * - 2
+     - INSERTED
+     - INSERT into a free way
+   * - 3
+     - INSERTED_EVICT
+     - INSERT with a victim (slow-path record EVICTED)
+   * - 4
+     - UPDATED
+     - UPDATE of a present key, or INSERT of a present key
+   * - 5
+     - NOT_FOUND
+     - UPDATE, key absent
+   * - 6
+     - REJECT_QUOTA
+     - INSERT from a tenant at or over its limit
+   * - 7
+     - REJECT_FULL
+     - INSERT into a full bucket with no victim
+   * - 8
+     - AGED
+     - AGE removed an entry (slow-path record AGED)
+   * - 9
+     - RENEWED
+     - AGE renewed an entry
+   * - 10
+     - AGE_NONE
+     - AGE found no expired entry
+
+Codes 11 to 15 are never sent. ``rsp_tcp_state`` and ``rsp_action`` are the stored entry's for HIT and
+zero for every other code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``slow_reason``
+     - Name
+     - Fields
+   * - 0
+     - MISS
+     - the LOOKUP request's key, tenant, ``req_opcode[5:2]`` and action
+   * - 1
+     - EVICTED
+     - the victim entry's key, tenant, state and action
+   * - 2
+     - AGED
+     - the removed entry's key, tenant, state and action
+
+Code 3 is never sent.
+
+Hash
+~~~~
+
+The bucket is a Toeplitz hash of the 144-bit key ``x`` under the hash key ``k`` held in the HASH_KEY
+registers: bit ``b`` of the bucket (b = 0 to 7) is the XOR over i = 0 to 143 of ``x[i] & k[i + b]``.
+This uses key bits 150 to 0. HASH_KEY holds 152 bits as planned, and bit 151 is read as zero and
+ignored when written. The reset value is ``0x6d5a56da_255b0ec2_4167253d_43a38fb0_d0ca2b`` (bits 151:0).
+
+Registers
+---------
+
+The APB3 interface has a 12-bit byte address; bits [1:0] are ignored. Every register is 32 bits wide,
+unused bits read as zero and are ignored on writes. An access to an address not in the table completes
+with PSLVERR, reads zero and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0x1
+     - [0] ENABLE: the slice accepts requests. [1] FLUSH: writing 1 starts a flush; reads 0
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x1 during initialisation
+     - [0] BUSY: initialisation or flush running or waiting. [1] KEY_STALE: the hash key was written
+       since the last flush
+   * - 0x008
+     - EPOCH
+     - RW
+     - 0x0
+     - [15:0] current epoch
+   * - 0x00C
+     - TIMEOUT
+     - RW
+     - 0x0100
+     - [14:0] lifetime of new and renewed entries, in epochs; bit 15 reads zero
+   * - 0x010 to 0x020
+     - HASH_KEY0 to HASH_KEY4
+     - RW
+     - see Hash
+     - HASH_KEYn holds key bits [32n+31:32n]; HASH_KEY4 holds [151:128] in [23:0]
+   * - 0x030
+     - QUOTA_INDEX
+     - RW
+     - 0x0
+     - [7:0] tenant for QUOTA_LIMIT and QUOTA_COUNT
+   * - 0x034
+     - QUOTA_LIMIT
+     - RW
+     - 0xFFFF
+     - [15:0] limit of tenant QUOTA_INDEX
+   * - 0x038
+     - QUOTA_COUNT
+     - RO
+     - 0x0
+     - [15:0] count of tenant QUOTA_INDEX
+   * - 0x040
+     - LOOKUP_EVENTS
+     - RW1C
+     - 0x0
+     - accepted LOOKUP requests
+   * - 0x044
+     - HIT_EVENTS
+     - RW1C
+     - 0x0
+     - HIT responses
+   * - 0x048
+     - INSERT_EVENTS
+     - RW1C
+     - 0x0
+     - INSERTED and INSERTED_EVICT responses
+   * - 0x04C
+     - EVICT_EVENTS
+     - RW1C
+     - 0x0
+     - INSERTED_EVICT responses
+   * - 0x050
+     - REJECT_EVENTS
+     - RW1C
+     - 0x0
+     - REJECT_QUOTA and REJECT_FULL responses
+   * - 0x054
+     - AGED_EVENTS
+     - RW1C
+     - 0x0
+     - AGED responses
+
+Event counters are 32 bits and wrap. Any write to an event counter clears it (the written value is
+ignored). A write to STATUS or QUOTA_COUNT completes with PSLVERR and changes nothing. A write to
+HASH_KEY0 to HASH_KEY4 while ``CTRL.ENABLE`` is 1 completes with PSLVERR and changes nothing, since a
+new key would strand the entries already in the table.
+
+Quota accesses
+~~~~~~~~~~~~~~
+
+QUOTA_LIMIT and QUOTA_COUNT live in the quota file, not in flip-flops. An access to either waits until
+initialisation and any flush have ended, then takes one slot of the pipeline (``req_ready`` stays low
+for it) and completes once that slot has read or written the file. A limit write also recomputes the
+tenant's over-quota state from its count and the new limit. A quota access lands between two requests:
+every request accepted before its slot sees the old limit, every one after sees the new one, and which
+two requests those are is free. The testbench therefore checks limit changes against traffic of other
+tenants, or with the stream idle.
+
+Control
+~~~~~~~
+
+- Writing ``CTRL.ENABLE`` = 0 stops accepting requests at the next slot; requests already accepted
+  complete.
+- Writing ``CTRL.FLUSH`` = 1 stops accepting requests, waits until every accepted request has written
+  its results (responses and records may still be queued), then clears every valid, reference and age
+  bit, every count, every CLOCK hand and the over-quota vector in 256 cycles. Limits and registers keep
+  their values. Requests are accepted again once it ends, if ENABLE is 1. A FLUSH written while one runs
+  is ignored.
+- Writing ``CTRL.ENABLE`` from 0 to 1 while KEY_STALE is 1 runs a flush first, then clears KEY_STALE.
+- An APB write completes once the register holds the new value; a write to CTRL completes before the
+  flush that it starts has ended (STATUS.BUSY shows it).
+
+APB crossing
+~~~~~~~~~~~~
+
+Register state lives in the ``clk`` domain. The APB side turns each access into a four-phase request
+and acknowledge across the two clocks, with two-flop synchronizers on the request and the acknowledge
+and the address, data and direction held stable while the request is high. Every access has wait states
+(``apb_pready`` low) for at least four ``pclk`` cycles; a quota access waits for its slot as well.
+``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and
+``apb_prdata`` is zero otherwise. After an acknowledge, the APB side takes no new request into the core
+until it has seen the acknowledge low again.
+
+Resets
+------
+
+Both resets are active low and may assert and release at any time. Each receiving clock domain has its
+own two-flop synchronizer of each reset that concerns it, for assertion and release alike: ``rst_n`` is
+synchronized into ``clk`` and into ``pclk``, ``presetn`` into ``pclk``. Every flip-flop behind a
+synchronizer is reset synchronously, so both clocks must run while a reset is asserted. The synchronizer
+outputs also hold ``req_ready``, ``rsp_valid``, ``slow_valid`` and ``apb_pready`` low, so no port
+completes a transfer while the logic behind it is in reset.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+It takes effect at the second ``clk`` edge after ``rst_n`` falls (the third if the first edge sees it
+metastable). A request that transfers before that edge may be lost with the pipeline; it was accepted
+before the logic behind the port was in reset. From then on, every request, response and record in
+flight is dropped, every register returns to its reset value, and ``req_ready``, ``rsp_valid`` and
+``slow_valid`` are low. After ``rst_n`` rises and the synchronizer releases, initialisation clears the
+table, every count and the over-quota vector and sets every limit to 0xFFFF, in 256 cycles with
+``req_ready`` low; STATUS.BUSY is 1 meanwhile.
+
+On the APB side, ``rst_n`` reaches the ``pclk`` domain through its own synchronizer. While it is
+asserted there, an APB access in flight that has not yet seen its acknowledge completes with
+PSLVERR, and every new access completes with PSLVERR at once and reaches no register. A read then
+returns zero.
+
+APB reset (``presetn``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+It resets the APB side only: ``apb_pready`` is low and the crossing's request drops. The core keeps
+running, and every register, the table and the counts keep their values. If the core is still working
+on an access whose request has dropped, it completes or abandons that access without acknowledging it,
+and takes no new request until it has seen the request low and its acknowledge is low (second review,
+case R2-2). A quota write whose slot has started still lands.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Let Tp = 10 ns (``pclk``) and Tc = 1 ns (``clk``).
+
+- ``rst_n`` must stay low for at least 3 Tp + 3 Tc (33 ns): two edges of each synchronizer plus one
+  edge of margin for a metastable first sample, in the slower domain, so that both domains see it; and
+  three ``clk`` edges, so that the core's synchronous resets act.
+- ``presetn`` must stay low for at least 3 Tp + 3 Tc (33 ns): three ``pclk`` edges for the APB side to
+  see it and drop the request, then three ``clk`` edges for the core's request synchronizer to see the
+  request low.
+- After either reset releases, an APB access may start in the first ``pclk`` cycle: it waits in its
+  wait states until the core has initialised or until the crossing is free.
+
+Both resets may be asserted together, in either order and overlapping in any way; the slice then ends in
+the state of a core reset, and every APB access in flight completes with PSLVERR or not at all
+(``presetn`` low drops it without a response, as APB allows).
+
+Initialisation and FLUSH against traffic
+----------------------------------------
+
+``req_ready`` stays low while initialisation or a flush runs, so no request meets them. Responses and
+records that were queued before a flush still leave the queues during it. An APB quota access waits
+until the flush ends. Register accesses other than quota accesses complete during a flush.
