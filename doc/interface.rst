@@ -408,8 +408,8 @@ Quota accesses
 ~~~~~~~~~~~~~~
 
 QUOTA_LIMIT and QUOTA_COUNT live in the quota file, not in flip-flops. An access to either waits until
-initialisation and any flush have ended, then takes one slot of the pipeline (``req_ready`` stays low
-for it) and completes once that slot has read or written the file. A limit write also recomputes the
+initialisation and any flush have ended, then takes two slots of the pipeline (``req_ready`` stays low
+for them) and completes once it has read or written the file. A limit write also recomputes the
 tenant's over-quota state from its count and the new limit. A quota access lands between two requests:
 every request accepted before its slot sees the old limit, every one after sees the new one, and which
 two requests those are is free. The testbench therefore checks limit changes against traffic of other
@@ -435,7 +435,8 @@ APB crossing
 Register state lives in the ``clk`` domain. The APB side turns each access into a four-phase request
 and acknowledge across the two clocks, with two-flop synchronizers on the request and the acknowledge
 and the address, data and direction held stable while the request is high. Every access has wait states
-(``apb_pready`` low) for at least four ``pclk`` cycles; a quota access waits for its slot as well.
+(``apb_pready`` low) until the core's acknowledge has crossed back; a quota access waits for its slot as
+well.
 ``apb_prdata`` and ``apb_pslverr`` are valid in the cycle in which ``apb_pready`` is high, and
 ``apb_prdata`` is zero otherwise. After an acknowledge, the APB side takes no new request into the core
 until it has seen the acknowledge low again.
