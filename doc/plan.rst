@@ -1,0 +1,172 @@
+Implementation plan
+===================
+
+The slice is a connection-tracking lookup engine with an 8-way set-associative table of 256 buckets.
+It is built flat in ASAP7 at 1.0 GHz, with 18 SRAM macros and about 50,000 standard cells. What is seen
+at the ports and registers is specified in the interface note; this note gives the pipeline, the
+clocking, the floorplan and the budgets from which the constraints and the flow scripts are written.
+
+Pipeline
+--------
+
+An operation takes a two-cycle slot. A free-running slot toggle lets requests transfer only on even
+edges, so every single-port macro reads on an even edge and is written on an odd one. Edges are counted
+from the transfer (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Placed
+   * - 0
+     - input register
+     - south band, at the request pins
+   * - 1
+     - hash register, drives macro addresses and the compare key
+     - south band, centre
+   * - 2
+     - macros capture the read address; quota file reads the inserting tenant
+     - macro field
+   * - 3
+     - capture registers and per-way results: key match, tenant, epoch, expired, over-quota bit
+     - pin channels
+   * - 4
+     - hit and victim select, quota decision, new status word and hand
+     - below the CLOCK column
+   * - 5
+     - macro and status writes, response and slow-path queues; charge written
+     - macro field, south band
+   * - 6
+     - victim tenant credited in the quota file
+     - quota file
+
+The response is in the queue at edge 5 and can transfer at edge 6, one cycle inside the 7-cycle bound.
+That cycle is kept in reserve for a transport register if placed timing needs one.
+
+Forwarding keeps the sequential behaviour of the interface note. An operation two cycles behind
+another reads its bucket before the other's write lands, so its select stage compares its key with the
+written key and takes the written way's tenant, epoch and over-quota bit and the new status word.
+Quota counts are forwarded from every write that a read can miss. A credit's effect on the over-quota
+vector is known at the select edge without reading the count, from a second 256-bit vector that marks
+tenants exactly one over their limit, so the next operation already sees it.
+
+Clocking and resets
+-------------------
+
+``clk`` (1.0 GHz) clocks everything but the APB side, which runs on ``pclk`` (100 MHz). The two are
+asynchronous. Register state lives in the ``clk`` domain behind a four-phase request and acknowledge
+with two-flop synchronizers and held data. Each receiving domain synchronizes each reset with two flops
+for assertion and release alike, and the synchronizer outputs gate the port handshakes directly. All
+other flops are reset synchronously. The synchronizer flops are the only flops off the scan chains.
+
+Scan has eight chains stitched by location, each within one clock domain. Clock gates are ICG cells
+behind a wrapper, with the test enable on ``scan_en``. In shift mode both clocks run at 100 MHz.
+
+The design is flat, so no timing across a hierarchy of hardened blocks arises, and no flat-timing
+script of our own is needed.
+
+Sizes
+-----
+
+Macro area at 8 ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+     - 11,235.8
+   * - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 5,617.9
+   * - fakeram7_256x32
+     - 1
+     - 8.36 x 42.0
+     - 351.1
+   * - fakeregfile_128x64
+     - 1
+     - 8.36 x 33.6
+     - 280.9
+   * - total
+     - 18
+     -
+     - 17,485.8
+
+The first outline takes about 6,500 um2 of standard cells for 50,000 cells, so the core holds 23,986 um2
+of cells and macros. At 54% that is 44,418 um2, or 258 x 172 um at 1.5:1 with the long side south. Scan
+flops, hold buffers on the macro inputs, taps, the clock tree and repair add 10 to 25% after synthesis,
+so the outline is computed again at RTL freeze from the first full pass's routed cell area (cells, taps
+and macros over the core, fill and decap aside) and then sits at 54%.
+
+Floorplan
+---------
+
+- Each way is a column with its 256x64 macro at the south end and its 256x128 above it, flush with the
+  north core edge. The column is 126 um of macros plus a gap, which leaves a band about 44 um tall along
+  the south edge for the input registers, hash and output queues.
+- The fakeram pins are all on one vertical edge (M4), so ways pair up facing each other across a
+  channel, the even way mirrored. The capture registers and key compare of both ways sit in that
+  channel, so only match, tenant, epoch and selected data come down to the band, not 1,536 bits.
+- The CLOCK macro and the quota file form one more column between the middle two pairs, CLOCK macro at
+  its south end, pins facing a channel that opens into the select logic below it. The victim-select
+  logic keeps spare room there for the ECO.
+- APB and the register file sit in the south-west corner beside the west pins.
+- The farthest path runs from the select logic to the top of an outer 256x128, about 270 um
+  (Manhattan). Address, key and write data have a whole cycle for it, and the channel registers cut the
+  return path.
+
+A way column is 128 um tall whatever the way count, so the band is the core height less 128 um: about
+44 um at 8 ways and 27 um at 6, where the core is smaller. Neither holds the 42 um CLOCK macro with its
+logic, which is why the CLOCK macro and the quota file stand in the macro row (design review, DR-8). The
+floorplan script is run at 6, 8 and 10 ways to show the macros legal at each.
+
+Pins
+----
+
+The request, response and slow-path groups sit on the south edge, west to east, each in the order of the
+port table and each bus from bit 0 upwards, which is the frozen order of the neighbour's north edge.
+That is 180 request, 30 response and 180 slow-path pins, 390 over 258 um, or one pin every 0.66 um. APB,
+clocks, resets and scan sit on the west edge (102 pins over 172 um). The pin-order file
+``flow/ct_slice.pins`` is written from this rule by its generator and is a hand-off view.
+
+Timing budget
+-------------
+
+The figures below are estimates at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty. The macro views are typical only and take a 10% derate, so every figure that rests on them
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - macro clock to read data, with the 10% derate
+     - 240 ps
+   * - read data to the channel capture register, key compare included
+     - about 650 ps for wire and compare, less setup and uncertainty
+   * - request pin to input register (450 ps outside)
+     - about 500 ps, so the input register stands at the pins
+   * - response register to pin (400 ps outside)
+     - about 550 ps
+   * - slow-path register to pin (550 ps outside)
+     - about 400 ps, so the slow-path queue stands at its pins
+   * - AGE renew and UPDATE write-back, channel register through select to the 256x64 (DR-13)
+     - about 550 ps estimated, read in the placed timing report
+
+Power and IR drop
+-----------------
+
+The grid has M1 and M2 rails, straps on M5 and M6 over logic and macros (whose supply pins are on M4),
+dense M7 straps over the macro columns, and a mesh on M8 and M9, which carry no signals. The macros take
+80.5 mW at 8 ways (8 x 6 + 8 x 3.5 + 2 + 2.5), about 3 W/mm2 over the macro field, so IR drop is judged
+at feed points on M9 where the chip grid lands, at pad footprints no more than 35 um apart per rail
+(design review, DR-12). The integration notes state that grid as a requirement on the chip. The limit is
+3% per rail.
