@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+The slice is a hard block placed once per packet pipeline, sixteen times on the DPU. These notes list
+what the chip must provide and what it receives. Ports and registers are specified in the interface
+note.
+
+Views handed over
+-----------------
+
+``make handoff`` builds them under ``build/handoff/`` for the frozen design, and ``make eco-handoff``
+for the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``ct_slice.gds``
+   * - abstract
+     - ``ct_slice.lef``
+   * - timing, one per corner
+     - ``ct_slice_SS.lib``, ``ct_slice_TT.lib``, ``ct_slice_FF.lib``
+   * - netlist
+     - ``ct_slice.v``
+   * - parasitics
+     - ``ct_slice.spef``
+   * - constraints, one per mode
+     - ``ct_slice.func.sdc``, ``ct_slice.shift.sdc``
+   * - pin order
+     - ``ct_slice.pins``
+
+Clocks and resets
+-----------------
+
+- ``clk`` must arrive at 1.0 GHz and ``pclk`` at 100 MHz. They are asynchronous, and every crossing
+  between them is inside the block.
+- Both clocks must run while either reset is asserted, since the block resets synchronously behind its
+  own synchronizers.
+- ``rst_n`` and ``presetn`` must each stay low for at least 3 ``pclk`` plus 3 ``clk`` cycles (33 ns at
+  the nominal clocks). The derivation is in the interface note, section Resets.
+- In scan shift both clocks run at 100 MHz with ``scan_en`` high. The eight chains run from
+  ``scan_in[n]`` to ``scan_out[n]``.
+
+Port timing
+-----------
+
+The block's budgets assume the outside delays below, measured from the mean clock arrival at the
+block's registers. The request, response and slow-path pins sit on the south edge in the frozen order
+of the packet-pipeline neighbour (``ct_slice.pins``), so the neighbour abuts the block without crossing
+wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay (func)
+     - Note
+   * - ``req_*``
+     - 450 ps, both directions
+     - the parser sits next to the block
+   * - ``rsp_*``
+     - 400 ps, both directions
+     -
+   * - ``slow_*``
+     - 550 ps, both directions
+     - the receiver sits across the pipeline
+   * - ``apb_*``
+     - 4 ns on ``pclk``
+     -
+   * - every port in shift
+     - 4 ns at 100 MHz
+     -
+
+Every input is assumed to be driven by a BUFx2 (clocks by a BUFx4), and every output to drive 4 fF.
+
+Power grid
+----------
+
+The block's grid ends in a mesh on M8 and M9. Its static IR drop (limit 3% per rail) is judged with the
+supply fed at points on M9 at pad footprints no more than 35 um apart for each rail, because the macro
+field draws about 3 W/mm2 and sparser feeds drop too much (design review, DR-12). The chip's grid must
+land on the block's M9 straps at that pitch or closer. The drop inside the block adds to the chip's
+own, so the chip's budget must leave the block its 3%.
