@@ -167,7 +167,8 @@ Table
 The bucket of a key is its hash (see Hash). Each bucket has ``WAYS`` ways (8 in this build). Each way
 holds one entry: key (144 bits), tenant (8), TCP state (4), timeout epoch (16) and action (20), and has a
 valid bit, a reference bit and an age bit. Each bucket has a CLOCK hand, a way number from 0 to WAYS-1.
-A key is present in a bucket when a valid way holds exactly that key. No key is ever held in two valid
+A key is present in a bucket when a valid way holds exactly that key, whatever the tenant of the
+request; the tenant is a field of the entry, not part of its key. No key is ever held in two valid
 ways of one bucket.
 
 Times are in epochs. ``EPOCH`` is a register that software advances. An entry has expired when its
@@ -188,7 +189,8 @@ LOOKUP
 ~~~~~~
 
 If the key is present, the response is HIT with the entry's TCP state and action, and the way's
-reference and age bits are set. Otherwise the response is MISS, and a slow-path record with reason MISS
+reference and age bits are set. An entry that has expired but has not been aged yet still hits. Otherwise the response is MISS, and a
+slow-path record with reason MISS
 carries the request's key, tenant, ``req_opcode[5:2]`` and action.
 
 INSERT
@@ -233,7 +235,8 @@ AGE
 
 AGE names its bucket in ``req_action[7:0]`` and ignores the key and tenant. It takes the lowest valid
 way that has expired. If that way's age bit is set, the entry saw traffic since the last AGE: its timeout
-epoch is renewed, the age bit is cleared, and the response is RENEWED. Otherwise the entry is removed
+epoch is renewed, the age bit is cleared (the reference bit keeps its value), and the response is
+RENEWED. Otherwise the entry is removed
 (valid bit cleared), its tenant credited, a slow-path record with reason AGED carries its key, tenant,
 state and action, and the response is AGED. If no valid way has expired, the response is AGE_NONE and
 nothing changes. One AGE handles one entry, so software must send up to WAYS AGE requests to a bucket
@@ -315,7 +318,8 @@ ignored when written. The reset value is ``0x6d5a56da_255b0ec2_4167253d_43a38fb0
 Registers
 ---------
 
-The APB3 interface has a 12-bit byte address; bits [1:0] are ignored. Every register is 32 bits wide,
+The APB3 interface has a 12-bit byte address. Bits [1:0] are ignored, so an unaligned address reaches
+the word that contains it. Every register is 32 bits wide,
 unused bits read as zero and are ignored on writes. An access to an address not in the table completes
 with PSLVERR, reads zero and changes nothing.
 
@@ -370,32 +374,32 @@ with PSLVERR, reads zero and changes nothing.
      - [15:0] count of tenant QUOTA_INDEX
    * - 0x040
      - LOOKUP_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - accepted LOOKUP requests
    * - 0x044
      - HIT_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - HIT responses
    * - 0x048
      - INSERT_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - INSERTED and INSERTED_EVICT responses
    * - 0x04C
      - EVICT_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - INSERTED_EVICT responses
    * - 0x050
      - REJECT_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - REJECT_QUOTA and REJECT_FULL responses
    * - 0x054
      - AGED_EVENTS
-     - RW1C
+     - RW, write clears
      - 0x0
      - AGED responses
 
@@ -425,7 +429,9 @@ Control
   bit, every count, every CLOCK hand and the over-quota vector in 256 cycles. Limits and registers keep
   their values. Requests are accepted again once it ends, if ENABLE is 1. A FLUSH written while one runs
   is ignored.
-- Writing ``CTRL.ENABLE`` from 0 to 1 while KEY_STALE is 1 runs a flush first, then clears KEY_STALE.
+- Writing ``CTRL.ENABLE`` from 0 to 1 while KEY_STALE is 1 runs a flush first. Every flush, however
+  started, clears KEY_STALE when it starts.
+- Quota accesses and register accesses work while ENABLE is 0.
 - An APB write completes once the register holds the new value; a write to CTRL completes before the
   flush that it starts has ended (STATUS.BUSY shows it).
 
