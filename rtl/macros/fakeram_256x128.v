@@ -1,0 +1,27 @@
+// Simulation model of the kit's 256x128 single-port SRAM macro.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  // A write also reads, and returns the old word.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+      if (we_in === 1'b1)
+        memory[addr_in] <= wd_in;
+      else if (we_in !== 1'b0)
+        memory[addr_in] <= {128{1'bx}};
+    end
+    else if (ce_in !== 1'b0) begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
