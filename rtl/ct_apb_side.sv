@@ -31,32 +31,29 @@ module ct_apb_side (
   );
 
   // TRANSFER STATE
-  logic        transfer_q;         // setup phase seen, transfer not yet completed
+  logic        transfer_q;         // PSEL seen, transfer not yet completed
   logic        request_q;
-  logic [1:0]  request_history_q;  // request_q one and two cycles back
+  logic [1:0]  reset_seen_q;       // edges at which a waiting transfer saw the core reset
   logic        pready_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
-  logic setup_phase;
   logic waiting;
-  logic crossing_free;
   logic start_request;
 
-  assign setup_phase = apb_psel & ~apb_penable;
-  assign waiting = (setup_phase | transfer_q) & ~request_q & ~pready_q;
+  // A transfer is taken from its first PSEL cycle, setup or access phase,
+  // because its setup phase may fall while presetn is still being
+  // synchronized. PENABLE is therefore not needed.
+  assign waiting = (apb_psel | transfer_q) & ~request_q & ~pready_q;
 
-  // A request that was dropped without an acknowledge (reset) may still draw a
-  // late one, so the request must have been low for two cycles before the
-  // synchronized acknowledge is trusted to be low.
-  assign crossing_free = ~acknowledge_sync & (request_history_q == 2'b00);
-  assign start_request = waiting & core_reset_sync_n & crossing_free;
+  // A new request waits until the acknowledge of the last one has dropped.
+  assign start_request = waiting & core_reset_sync_n & ~acknowledge_sync;
 
   always_ff @(posedge pclk) begin
     if (!presetn_sync_n) begin
       transfer_q <= 1'b0;
       request_q <= 1'b0;
-      request_history_q <= 2'b11;
+      reset_seen_q <= '0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
@@ -65,19 +62,25 @@ module ct_apb_side (
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
-      request_history_q <= {request_history_q[0], request_q};
 
       if (pready_q)
         transfer_q <= 1'b0;
 
       // start, or refuse while the core is in reset
+      // The synchronized core reset lags rst_n by up to three edges, so a
+      // transfer that starts just after rst_n rises still sees it low. It is
+      // refused only at the fourth edge that sees the reset.
+      reset_seen_q <= '0;
       if (waiting) begin
         transfer_q <= 1'b1;
-        if (!core_reset_sync_n) begin
+        if (!core_reset_sync_n && reset_seen_q == 2'd3) begin
           pready_q <= 1'b1;
           pslverr_q <= 1'b1;
         end
-        else if (crossing_free) begin
+        else if (!core_reset_sync_n) begin
+          reset_seen_q <= reset_seen_q + 2'd1;
+        end
+        else if (!acknowledge_sync) begin
           request_q <= 1'b1;
         end
       end
@@ -131,7 +134,7 @@ module ct_apb_side (
   assign apb_prdata = (presetn_sync_n & core_reset_sync_n) ? prdata_q : '0;
 
   // Bits 1:0 of the byte address are ignored.
-  logic unused_address;
-  assign unused_address = ^apb_paddr[1:0];
+  logic unused_inputs;
+  assign unused_inputs = ^{apb_penable, apb_paddr[1:0]};
 
 endmodule

@@ -59,12 +59,11 @@ module ct_regs (
   );
 
   // ACCESS STATE
-  typedef enum logic [2:0] {
-    RELEASE,      // wait for the request to drop
+  typedef enum logic [1:0] {
+    RELEASE,      // wait for the request to drop, then drop the acknowledge
     IDLE,
     DECODE,
-    QUOTA,
-    ACKNOWLEDGE
+    QUOTA
   } access_state_t;
 
   access_state_t state_q;
@@ -170,8 +169,13 @@ module ct_regs (
   assign enable_rise = ~ctrl_enable_q & access_wdata_q[0];
 
   // CONTROL AND STATUS
-  // A flush asked for while the core is busy is dropped. On an enable with a
-  // stale key the running flush or initialisation already empties the table.
+  // A flush asked for while the core is busy is dropped, and KEY_STALE is
+  // still cleared, because the running flush or initialisation leaves the
+  // table empty and no request is accepted meanwhile.
+  logic flush_asked;
+
+  assign flush_asked = write_ctrl & (access_wdata_q[1] | (enable_rise & key_stale_q));
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ctrl_enable_q <= 1'b1;
@@ -179,17 +183,14 @@ module ct_regs (
       flush_start_q <= 1'b0;
     end
     else begin
-      flush_start_q <= 1'b0;
+      flush_start_q <= flush_asked & ~core_busy;
 
-      if (write_ctrl) begin
+      if (write_ctrl)
         ctrl_enable_q <= access_wdata_q[0];
-        if (!core_busy && (access_wdata_q[1] || (enable_rise && key_stale_q)))
-          flush_start_q <= 1'b1;
-      end
 
       if (|write_hash_key)
         key_stale_q <= 1'b1;
-      else if (write_ctrl && enable_rise)
+      else if (flush_asked)
         key_stale_q <= 1'b0;
     end
   end
@@ -303,6 +304,8 @@ module ct_regs (
   end
 
   // ACCESS SEQUENCE
+  // Reset leaves the sequence in RELEASE, so a request raised before a core
+  // reset is never taken after it.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state_q <= RELEASE;
@@ -311,10 +314,12 @@ module ct_regs (
       request_dropped_q <= 1'b0;
     end
     else begin
-      unique case (state_q)
+      case (state_q)
         RELEASE: begin
-          if (!request_sync)
+          if (!request_sync) begin
             state_q <= IDLE;
+            acknowledge_q <= 1'b0;
+          end
         end
 
         IDLE: begin
@@ -332,7 +337,7 @@ module ct_regs (
             request_dropped_q <= 1'b0;
           end
           else begin
-            state_q <= ACKNOWLEDGE;
+            state_q <= RELEASE;
             acknowledge_q <= 1'b1;
           end
         end
@@ -348,16 +353,9 @@ module ct_regs (
               state_q <= IDLE;
             end
             else begin
-              state_q <= ACKNOWLEDGE;
+              state_q <= RELEASE;
               acknowledge_q <= 1'b1;
             end
-          end
-        end
-
-        ACKNOWLEDGE: begin
-          if (!request_sync) begin
-            state_q <= IDLE;
-            acknowledge_q <= 1'b0;
           end
         end
       endcase
@@ -365,7 +363,7 @@ module ct_regs (
   end
 
   // RESPONSE
-  // Loaded only as the acknowledge rises, so it is held while the acknowledge is high.
+  // Loaded only as the acknowledge rises, so it holds while the acknowledge is high.
   logic        respond;
   logic        response_clk;
   logic        response_error_q;
