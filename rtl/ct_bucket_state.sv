@@ -1,6 +1,7 @@
 // Status word macro and CLOCK hands of the buckets.
 module ct_bucket_state #(
-  parameter int WAYS = 8
+  parameter int WAYS = 8,
+  localparam int HAND_BITS = (WAYS > 8) ? 4 : 3
 ) (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -14,14 +15,14 @@ module ct_bucket_state #(
   input  logic        capture_enable,
   input  logic        same_bucket,
   output logic [3*WAYS-1:0] bucket_status,
-  output logic [3:0]  bucket_hand,
+  output logic [HAND_BITS-1:0] bucket_hand,
 
   // WRITE AT EDGE 5
   input  logic        write_status,
   input  logic        write_hand,
   input  logic [7:0]  write_bucket,
   input  logic [3*WAYS-1:0] new_status,
-  input  logic [3:0]  new_hand,
+  input  logic [HAND_BITS-1:0] new_hand,
 
   // INITIALISATION
   input  logic        init_write,
@@ -35,7 +36,7 @@ module ct_bucket_state #(
   logic [31:0]      status_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0]       status_address;
-  logic [3:0]       hand [256];
+  logic [HAND_BITS-1:0] hand [256];
   logic [GROUPS-1:0] group_clk;
   logic             capture_clk;
 
@@ -70,11 +71,11 @@ module ct_bucket_state #(
     );
 
     for (genvar b = 0; b < 16; b++) begin : g_hand
-      logic [3:0] hand_q;
+      logic [HAND_BITS-1:0] hand_q;
 
       always_ff @(posedge group_clk[g]) begin
         if (init_write) begin
-          hand_q <= 4'd0;
+          hand_q <= '0;
         end else if (write_hand && (write_bucket[3:0] == b)) begin
           hand_q <= new_hand;
         end

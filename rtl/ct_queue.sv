@@ -1,4 +1,4 @@
-// Four-record output queue.
+// Four-record output queue with its head in a register at the ports.
 module ct_queue #(
   parameter int WIDTH = 8
 ) (
@@ -14,46 +14,56 @@ module ct_queue #(
   output logic [WIDTH-1:0] out_record
 );
 
-  localparam int DEPTH = 4;
+  // The head register is one of the four places, so three more are stored behind it.
+  localparam int STORED = 3;
 
-  logic [WIDTH-1:0] entry [DEPTH];
-  logic [DEPTH-1:0] entry_clk;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [2:0]       count;
-  logic             pop;
+  logic [WIDTH-1:0]  entry [STORED];
+  logic [STORED-1:0] entry_clk;
+  logic [1:0]        write_pointer;
+  logic [1:0]        read_pointer;
+  logic [1:0]        stored;
+  logic              pop;
+  logic              head_free;
+  logic              take_stored;
+  logic              take_push;
+  logic              store_push;
+  logic              head_clk;
 
   assign pop = out_valid & out_ready;
+  assign head_free = ~out_valid | pop;
+  assign take_stored = head_free & (stored != 2'd0);
+  assign take_push = head_free & (stored == 2'd0) & push;
+  assign store_push = push & ~take_push;
 
   // POINTERS
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
-      count <= 3'd0;
+      stored <= 2'd0;
       out_valid <= 1'b0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (store_push) begin
+        write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (take_stored) begin
+        read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
       end
-      count <= count + {2'd0, push} - {2'd0, pop};
-      out_valid <= (count + {2'd0, push} - {2'd0, pop}) != 3'd0;
+      stored <= stored + {1'b0, store_push} - {1'b0, take_stored};
+      out_valid <= take_stored | take_push | (out_valid & ~pop);
     end
   end
 
-  // ENTRIES
-  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+  // STORED ENTRIES
+  for (genvar i = 0; i < STORED; i++) begin : g_entry
+    logic [WIDTH-1:0] entry_q;
+
     ct_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push & (write_pointer == 2'(i))),
+      .enable      (store_push & (write_pointer == 2'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );
-
-    logic [WIDTH-1:0] entry_q;
 
     always_ff @(posedge entry_clk[i]) begin
       entry_q <= push_record;
@@ -62,13 +72,23 @@ module ct_queue #(
     assign entry[i] = entry_q;
   end
 
-  assign out_record = entry[read_pointer];
+  // HEAD
+  ct_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take_stored | take_push),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_record <= take_stored ? entry[read_pointer] : push_record;
+  end
 
   // CHECKS
   // Every record has a place reserved at acceptance, so a push never finds the queue full.
   always_ff @(posedge clk) begin
     if (rst_sync_n) begin
-      assert (!(push && (count == 3'd4)));
+      assert (!(store_push && (stored == 2'(STORED))));
     end
   end
 

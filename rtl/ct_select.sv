@@ -2,7 +2,8 @@
 module ct_select
   import ct_pkg::*;
 #(
-  parameter int WAYS = 8
+  parameter int WAYS = 8,
+  localparam int HAND_BITS = (WAYS > 8) ? 4 : 3
 ) (
   input  logic              clk,
   input  logic              rst_sync_n,
@@ -19,7 +20,7 @@ module ct_select
   input  logic [WAYS-1:0]   tenant_credited,
   input  logic [15:0]       age_key [WAYS],
   input  logic [3*WAYS-1:0] bucket_status,
-  input  logic [3:0]        bucket_hand,
+  input  logic [HAND_BITS-1:0] bucket_hand,
 
   // FORWARDED FROM THE PREVIOUS OPERATION
   input  logic [WAYS-1:0]   forward_key_way,
@@ -46,7 +47,7 @@ module ct_select
   output logic              select_write_status,
   output logic [3*WAYS-1:0] select_status,
   output logic              select_write_hand,
-  output logic [3:0]        select_hand,
+  output logic [HAND_BITS-1:0] select_hand,
   output logic              select_charge,
   output logic [15:0]       select_charge_count,
   output logic              select_credit,
@@ -76,7 +77,7 @@ module ct_select
   logic            clock_found;
   logic [WAYS-1:0] clock_victim;
   logic [WAYS-1:0] clock_release;
-  logic [3:0]      clock_hand;
+  logic [HAND_BITS-1:0] clock_hand;
   logic            own_wins [WAYS][WAYS];
   logic [WAYS-1:0] own_oldest;
   logic            own_found;
@@ -135,11 +136,11 @@ module ct_select
     return (|upper) ? (at_or_after & ~upper_seen) : (at_or_after | ~seen);
   endfunction
 
-  function automatic logic [3:0] index_of(input logic [WAYS-1:0] one_hot);
-    logic [3:0] index;
-    index = 4'd0;
+  function automatic logic [HAND_BITS-1:0] index_of(input logic [WAYS-1:0] one_hot);
+    logic [HAND_BITS-1:0] index;
+    index = '0;
     for (int w = 0; w < WAYS; w++) begin
-      index = index | (one_hot[w] ? 4'(w) : 4'd0);
+      index = index | (one_hot[w] ? HAND_BITS'(w) : '0);
     end
     return index;
   endfunction
@@ -171,7 +172,7 @@ module ct_select
   // over-quota entry is referenced, the second pass takes the first one from the hand.
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      from_hand[w] = (4'(w) >= bucket_hand);
+      from_hand[w] = (HAND_BITS'(w) >= bucket_hand);
     end
   end
 

@@ -2,7 +2,8 @@
 module ct_slice
   import ct_pkg::*;
 #(
-  parameter int WAYS = 8
+  parameter int WAYS = 8,
+  localparam int HAND_BITS = (WAYS > 8) ? 4 : 3
 ) (
   // REQUEST
   input  logic         req_valid,
@@ -137,7 +138,7 @@ module ct_slice
   logic [KEY_LOW_BITS-1:0] entry_key [WAYS];
   logic [INFO_BITS-1:0]    entry_info [WAYS];
   logic [3*WAYS-1:0]       bucket_status;
-  logic [3:0]              bucket_hand;
+  logic [HAND_BITS-1:0]    bucket_hand;
 
   logic [15:0]  quota_count;
   logic [15:0]  quota_limit;
@@ -156,7 +157,7 @@ module ct_slice
   logic            select_write_status;
   logic [3*WAYS-1:0] select_status;
   logic            select_write_hand;
-  logic [3:0]      select_hand;
+  logic [HAND_BITS-1:0] select_hand;
   logic            select_charge;
   logic [15:0]     select_charge_count;
   logic            select_credit;
