@@ -28,6 +28,7 @@ module ct_queue #(
   logic              take_push;
   logic              store_push;
   logic              head_clk;
+  logic [WIDTH-1:0]  stored_head;
 
   assign pop = out_valid & out_ready;
   assign head_free = ~out_valid | pop;
@@ -73,6 +74,14 @@ module ct_queue #(
   end
 
   // HEAD
+  always_comb begin
+    case (read_pointer)
+      2'd0: stored_head = entry[0];
+      2'd1: stored_head = entry[1];
+      default: stored_head = entry[2];
+    endcase
+  end
+
   ct_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (take_stored | take_push),
@@ -81,7 +90,7 @@ module ct_queue #(
   );
 
   always_ff @(posedge head_clk) begin
-    out_record <= take_stored ? entry[read_pointer] : push_record;
+    out_record <= take_stored ? stored_head : push_record;
   end
 
   // CHECKS
