@@ -53,7 +53,8 @@ module ct_init (
     end
   end
 
+  // The state resets to RUN, so the reset itself holds off the writes.
   assign core_busy = (state != INIT_IDLE);
-  assign init_write = (state == INIT_RUN);
+  assign init_write = (state == INIT_RUN) & rst_sync_n;
 
 endmodule
