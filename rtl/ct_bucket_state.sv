@@ -61,7 +61,7 @@ module ct_bucket_state #(
   );
 
   // CLOCK HANDS
-  // Sixteen buckets share a clock gate. Initialisation clears every hand at once.
+  // One clock gate per sixteen buckets
   for (genvar g = 0; g < GROUPS; g++) begin : g_hand_group
     ct_clock_gate u_hand_gate (
       .clk         (clk),

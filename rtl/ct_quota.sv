@@ -22,7 +22,7 @@ module ct_quota
   input  logic [7:0]   charge_tenant,
   input  logic [15:0]  charge_count,
 
-  // CREDIT: READ AT EDGE 5, WRITE AT EDGE 6
+  // CREDIT, READ AT EDGE 5 AND WRITTEN AT EDGE 6
   input  logic         credit,
   input  logic [7:0]   credit_tenant,
   output logic         previous_clear,

@@ -73,7 +73,6 @@ module ct_select
   logic [WAYS-1:0] first_victim;
   logic [WAYS-1:0] first_passed;
   logic [WAYS-1:0] second_victim;
-  logic [WAYS-1:0] second_passed;
   logic            clock_found;
   logic [WAYS-1:0] clock_victim;
   logic [WAYS-1:0] clock_release;
@@ -105,7 +104,7 @@ module ct_select
   logic [1:0]      slow_reason;
   logic            select_clk;
 
-  // Lowest set bit of x, as a one-hot vector.
+  // Lowest set bit, one-hot
   function automatic logic [WAYS-1:0] lowest(input logic [WAYS-1:0] x);
     logic [WAYS-1:0] below;
     for (int w = 0; w < WAYS; w++) begin
@@ -114,7 +113,7 @@ module ct_select
     return x & ~below;
   endfunction
 
-  // First set bit of x at or after the hand, wrapping round, as a one-hot vector.
+  // First set bit from the hand, one-hot
   function automatic logic [WAYS-1:0] first_from_hand(input logic [WAYS-1:0] x,
                                                       input logic [WAYS-1:0] at_or_after);
     logic [WAYS-1:0] upper;
@@ -122,7 +121,7 @@ module ct_select
     return (|upper) ? lowest(upper) : lowest(x);
   endfunction
 
-  // Ways that the sweep passes before it reaches the victim.
+  // Ways passed before the victim
   function automatic logic [WAYS-1:0] passed_before(input logic [WAYS-1:0] x,
                                                     input logic [WAYS-1:0] at_or_after);
     logic [WAYS-1:0] upper;
@@ -180,14 +179,13 @@ module ct_select
   assign first_victim = first_from_hand(unreferenced, from_hand);
   assign first_passed = passed_before(unreferenced, from_hand);
   assign second_victim = first_from_hand(way_over, from_hand);
-  assign second_passed = way_over;
   assign clock_found = |way_over;
   assign clock_victim = (|unreferenced) ? first_victim : second_victim;
-  assign clock_release = way_over & ((|unreferenced) ? first_passed : second_passed);
+  assign clock_release = (|unreferenced) ? (way_over & first_passed) : way_over;
   assign clock_hand = index_of({clock_victim[WAYS-2:0], clock_victim[WAYS-1]});
 
   // OWN OLDEST
-  // Every pair of ways is compared at once. Ties go to the lower way.
+  // Pairwise compare, ties to the lower way
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
       for (int j = 0; j < WAYS; j++) begin
@@ -196,7 +194,7 @@ module ct_select
     end
     for (int i = 0; i < WAYS; i++) begin
       for (int j = i + 1; j < WAYS; j++) begin
-        own_wins[i][j] = ($signed(way_age_key[i]) <= $signed(way_age_key[j]));
+        own_wins[i][j] = (signed'(way_age_key[i]) <= signed'(way_age_key[j]));
         own_wins[j][i] = ~own_wins[i][j];
       end
     end

@@ -561,7 +561,6 @@ module ct_slice
   assign {slow_reason, slow_tenant, slow_tcp_state, slow_action, slow_key} = slow_out;
 
   // SCAN
-  // The chains are stitched in the layout.
   assign scan_out = 8'd0;
 
 endmodule
