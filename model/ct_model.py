@@ -95,7 +95,7 @@ class Entry:
 
 
 class CtModel:
-    def __init__(self, ways=8, eco=False):
+    def __init__(self, ways=10, eco=False):
         if not 6 <= ways <= 10:
             raise ValueError(f"WAYS must be 6 to 10, not {ways}")
         self.ways = ways

@@ -536,7 +536,7 @@ def age(out):
 SCENARIOS = {"basic": basic, "quota": quota, "age": age}
 
 
-def generate(scenario, seed, ways=8, eco=False, name=None):
+def generate(scenario, seed, ways=10, eco=False, name=None):
     model = CtModel(ways=ways, eco=eco)
     out = VectorWriter(model, random.Random(seed))
     SCENARIOS[scenario](out)
@@ -545,7 +545,7 @@ def generate(scenario, seed, ways=8, eco=False, name=None):
     options = f"--seed {seed}"
     if Path(name).stem != scenario:
         options += f" --scenario {scenario}"
-    if ways != 8:
+    if ways != 10:
         options += f" --ways {ways}"
     if eco:
         options += " --eco"
@@ -563,7 +563,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scenario", choices=sorted(SCENARIOS),
                         help="defaults to the name of the output file")
-    parser.add_argument("--ways", type=int, default=8)
+    parser.add_argument("--ways", type=int, default=10)
     parser.add_argument("--eco", action="store_true", help="insert policy after the ECO")
     args = parser.parse_args()
 

@@ -2,7 +2,7 @@
 module ct_slice
   import ct_pkg::*;
 #(
-  parameter int WAYS = 8,
+  parameter int WAYS = 10,
   localparam int HAND_BITS = (WAYS > 8) ? 4 : 3
 ) (
   // REQUEST

@@ -42,7 +42,7 @@ def fill(model, tenants, keys):
 
 # HASH
 def test_hash_follows_toeplitz_definition():
-    model = CtModel()
+    model = CtModel(ways=8)
     for bit in (0, 1, 64, 127, 143):
         assert model.hash(1 << bit) == (RESET_HASH_KEY >> bit) & 0xFF
 
@@ -55,7 +55,7 @@ def test_hash_follows_toeplitz_definition():
 
 # LOOKUP, INSERT AND UPDATE
 def test_lookup_insert_update():
-    model = CtModel()
+    model = CtModel(ways=8)
     _, (key,) = bucket_keys(model, 1)
 
     response, record = model.request(Op.LOOKUP, 0x5, 0x21, 0xABCDE, key)
@@ -71,7 +71,7 @@ def test_lookup_insert_update():
 
 
 def test_quota_is_checked_before_present_key():
-    model = CtModel()
+    model = CtModel(ways=8)
     _, (key,) = bucket_keys(model, 1)
     insert(model, 3, key, 0x2, 0x00111)
     set_limit(model, 3, 1)
@@ -82,7 +82,7 @@ def test_quota_is_checked_before_present_key():
 
 # VICTIM SELECTION
 def test_own_oldest_by_signed_epoch_then_lowest_way():
-    model = CtModel()
+    model = CtModel(ways=8)
     bucket, keys = bucket_keys(model, 11)
     model.apb_write(TIMEOUT, 0x10)
     for way, epoch in enumerate((0x0001, 0xFFE8, 0x0004, 0xFFE8, 0xFFF5, 0x0002, 0x0003, 0x0005)):
@@ -101,7 +101,7 @@ def test_own_oldest_by_signed_epoch_then_lowest_way():
 
 
 def test_clock_sweep_clears_references_and_moves_hand():
-    model = CtModel()
+    model = CtModel(ways=8)
     bucket, keys = bucket_keys(model, 10)
     owners = (1, 2, 1, 1, 2, 1, 2, 1)
     fill(model, owners, keys)
@@ -126,7 +126,7 @@ def test_clock_sweep_clears_references_and_moves_hand():
 
 
 def test_credit_ends_over_quota_for_the_next_insert():
-    model = CtModel()
+    model = CtModel(ways=8)
     bucket, keys = bucket_keys(model, 11)
     fill(model, (1, 1, 1, 1, 2, 2, 2, 2), keys)
     set_limit(model, 1, 3)
@@ -141,7 +141,7 @@ def test_credit_ends_over_quota_for_the_next_insert():
 
 # AGE
 def test_age_renew_remove_and_none():
-    model = CtModel()
+    model = CtModel(ways=8)
     bucket, keys = bucket_keys(model, 3)
     model.apb_write(TIMEOUT, 0x20)
     model.apb_write(EPOCH, 0xFFF0)
@@ -167,7 +167,7 @@ def test_age_renew_remove_and_none():
 
 # REGISTERS
 def test_register_rules():
-    model = CtModel()
+    model = CtModel(ways=8)
     assert model.apb_read(TIMEOUT) == (0x100, False)
     assert model.apb_read(HASH_KEY + 16) == (0x6D5A56, False)
     assert model.apb_read(0x024) == (0, True)
@@ -186,7 +186,7 @@ def test_register_rules():
 
 
 def test_event_counters_wrap_and_clear_on_any_write():
-    model = CtModel()
+    model = CtModel(ways=8)
     _, (key,) = bucket_keys(model, 1)
     model.events[LOOKUP_EVENTS] = 0xFFFFFFFF
     model.request(Op.LOOKUP, 0, 0, 0, key)
@@ -201,7 +201,7 @@ def test_event_counters_wrap_and_clear_on_any_write():
 
 
 def test_flush_keeps_limits_and_key_stale_flushes():
-    model = CtModel()
+    model = CtModel(ways=8)
     bucket, keys = bucket_keys(model, 2)
     fill(model, (1, 2), keys)
     set_limit(model, 1, 5)
