@@ -1,7 +1,7 @@
 Interface
 =========
 
-The slice is one connection-tracking lookup engine. It holds an 8-way set-associative table of 256
+The slice is one connection-tracking lookup engine. It holds a 10-way set-associative table of 256
 buckets, answers lookup, insert, update and age requests from the parser, and sends misses, evictions
 and aged-out entries to the slow path. This note gives everything that is seen at the ports and
 registers. The reference model (``model/ct_model.py``) follows it, and the testbench checks against it.
@@ -164,7 +164,8 @@ this holds for operations on the same bucket or the same tenant in consecutive s
 Table
 ~~~~~
 
-The bucket of a key is its hash (see Hash). Each bucket has ``WAYS`` ways (8 in this build). Each way
+The bucket of a key is its hash (see Hash). Each bucket has ``WAYS`` ways (10 in this build, chosen at first synthesis from the 6 to 10 that the
+requirements allow). Each way
 holds one entry: key (144 bits), tenant (8), TCP state (4), timeout epoch (16) and action (20), and has a
 valid bit, a reference bit and an age bit. Each bucket has a CLOCK hand, a way number from 0 to WAYS-1.
 A key is present in a bucket when a valid way holds exactly that key, whatever the tenant of the

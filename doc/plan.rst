@@ -1,8 +1,8 @@
 Implementation plan
 ===================
 
-The slice is a connection-tracking lookup engine with an 8-way set-associative table of 256 buckets.
-It is built flat in ASAP7 at 1.0 GHz, with 18 SRAM macros and about 50,000 standard cells. What is seen
+The slice is a connection-tracking lookup engine with a 10-way set-associative table of 256 buckets.
+It is built flat in ASAP7 at 1.0 GHz, with 22 SRAM macros. What is seen
 at the ports and registers is specified in the interface note; this note gives the pipeline, the
 clocking, the floorplan and the budgets from which the constraints and the flow scripts are written.
 
@@ -69,7 +69,15 @@ script of our own is needed.
 Sizes
 -----
 
-Macro area at 8 ways:
+Ways
+~~~~
+
+The requirements plan 8 ways and let the first synthesis set ``WAYS`` between 6 and 10, whichever comes
+nearest to the planned 50,000 cells. The first synthesis (run record ``runs/r01_first_synthesis.rst``)
+gave 22,423 cells at 6 ways, 25,109 at 8 and 28,640 at 10, so the block has 10 ways and 2 x 10 + 2 = 22
+macros. Capacity grows with the ways and throughput does not.
+
+Macro area at 10 ways:
 
 .. list-table::
    :header-rows: 1
@@ -79,13 +87,13 @@ Macro area at 8 ways:
      - Size (um)
      - Area (um2)
    * - fakeram_256x128
-     - 8
+     - 10
      - 16.72 x 84.0
-     - 11,235.8
+     - 14,044.8
    * - fakeram_256x64
-     - 8
+     - 10
      - 16.72 x 42.0
-     - 5,617.9
+     - 7,022.4
    * - fakeram7_256x32
      - 1
      - 8.36 x 42.0
@@ -95,26 +103,29 @@ Macro area at 8 ways:
      - 8.36 x 33.6
      - 280.9
    * - total
-     - 18
+     - 22
      -
-     - 17,485.8
+     - 21,699.2
 
-The first outline takes about 6,500 um2 of standard cells for 50,000 cells, so the core holds 23,986 um2
-of cells and macros. At 54% that is 44,418 um2, or 258 x 172 um at 1.5:1 with the long side south. Scan
-flops, hold buffers on the macro inputs, taps, the clock tree and repair add 10 to 25% after synthesis,
-so the outline is computed again at RTL freeze from the first full pass's routed cell area (cells, taps
-and macros over the core, fill and decap aside) and then sits at 54%.
+Outline
+~~~~~~~
+
+The first outline takes the synthesized cell area (about 3,000 um2 at 10 ways) plus 25% for scan flops,
+hold buffers on the macro inputs, taps, the clock tree and repair, so the core holds about 25,500 um2 of
+cells and macros. At 54% that is about 47,200 um2, or 266 x 178 um at 1.5:1 with the long side south.
+The outline is computed again at RTL freeze from the first full pass's routed cell area (cells, taps and
+macros over the core, fill and decap aside) and then sits at 54% (design review, DR-11).
 
 Floorplan
 ---------
 
 - Each way is a column with its 256x64 macro at the south end and its 256x128 above it, flush with the
-  north core edge. The column is 126 um of macros plus a gap, which leaves a band about 44 um tall along
+  north core edge. The column is 126 um of macros plus a gap, which leaves a band about 50 um tall along
   the south edge for the input registers, hash and output queues.
 - The fakeram pins are all on one vertical edge (M4), so ways pair up facing each other across a
   channel, the even way mirrored. The capture registers and key compare of both ways sit in that
-  channel, so only match, tenant, epoch and selected data come down to the band, not 1,536 bits.
-- The CLOCK macro and the quota file form one more column between the middle two pairs, CLOCK macro at
+  channel, so only match, tenant, epoch and selected data come down to the band, not 1,920 bits.
+- The CLOCK macro and the quota file form one more column between two pairs in the middle of the row, CLOCK macro at
   its south end, pins facing a channel that opens into the select logic below it. The victim-select
   logic keeps spare room there for the ECO.
 - APB and the register file sit in the south-west corner beside the west pins.
@@ -123,7 +134,7 @@ Floorplan
   return path.
 
 A way column is 128 um tall whatever the way count, so the band is the core height less 128 um: about
-44 um at 8 ways and 27 um at 6, where the core is smaller. Neither holds the 42 um CLOCK macro with its
+50 um at 10 ways, 44 um at 8 and 27 um at 6, where the core is smaller. Neither holds the 42 um CLOCK macro with its
 logic, which is why the CLOCK macro and the quota file stand in the macro row (design review, DR-8). The
 floorplan script is run at 6, 8 and 10 ways to show the macros legal at each.
 
@@ -132,8 +143,9 @@ Pins
 
 The request, response and slow-path groups sit on the south edge, west to east, each in the order of the
 port table and each bus from bit 0 upwards, which is the frozen order of the neighbour's north edge.
-That is 180 request, 30 response and 180 slow-path pins, 390 over 258 um, or one pin every 0.66 um. APB,
-clocks, resets and scan sit on the west edge (102 pins over 172 um). The pin-order file
+That is 180 request, 30 response and 180 slow-path pins, 390 over about 266 um, or one pin every
+0.68 um. APB,
+clocks, resets and scan sit on the west edge (102 pins over about 178 um). The pin-order file
 ``flow/ct_slice.pins`` is written from this rule by its generator and is a hand-off view.
 
 Timing budget
@@ -166,7 +178,7 @@ Power and IR drop
 
 The grid has M1 and M2 rails, straps on M5 and M6 over logic and macros (whose supply pins are on M4),
 dense M7 straps over the macro columns, and a mesh on M8 and M9, which carry no signals. The macros take
-80.5 mW at 8 ways (8 x 6 + 8 x 3.5 + 2 + 2.5), about 3 W/mm2 over the macro field, so IR drop is judged
+99.5 mW at 10 ways (10 x 6 + 10 x 3.5 + 2 + 2.5), about 3 W/mm2 over the macro field, so IR drop is judged
 at feed points on M9 where the chip grid lands, at pad footprints no more than 35 um apart per rail
 (design review, DR-12). The integration notes state that grid as a requirement on the chip. The limit is
 3% per rail.
