@@ -1,0 +1,29 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner in the functional mode, in ps;
+hold at the fast corner. A dash means the stage did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 7c23937
+     - synthesis
+     - met (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 3,053 at 10 ways
+     - ``r01_first_synthesis.rst``
