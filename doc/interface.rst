@@ -439,7 +439,9 @@ Control
 APB crossing
 ~~~~~~~~~~~~
 
-Register state lives in the ``clk`` domain. The APB side turns each access into a four-phase request
+Register state lives in the ``clk`` domain. The APB side takes an access from its first cycle with
+``apb_psel`` high, since address, data and direction are valid from the setup phase, and raises
+``apb_pready`` only in the access phase; ``apb_penable`` and ``apb_paddr[1:0]`` are therefore not read. The APB side turns each access into a four-phase request
 and acknowledge across the two clocks, with two-flop synchronizers on the request and the acknowledge
 and the address, data and direction held stable while the request is high. Every access has wait states
 (``apb_pready`` low) until the core's acknowledge has crossed back; a quota access waits for its slot as
@@ -471,8 +473,10 @@ table, every count and the over-quota vector and sets every limit to 0xFFFF, in 
 
 On the APB side, ``rst_n`` reaches the ``pclk`` domain through its own synchronizer. While it is
 asserted there, an APB access in flight that has not yet seen its acknowledge completes with
-PSLVERR, and every new access completes with PSLVERR at once and reaches no register. A read then
-returns zero.
+PSLVERR, and every new access completes with PSLVERR and reaches no register. A read then returns zero.
+A new access is refused only at the fourth ``pclk`` edge that sees the reset, because the APB side
+still sees the reset for up to three edges after ``rst_n`` rises and an access in the first cycle after
+release must succeed.
 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
