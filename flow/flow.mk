@@ -32,6 +32,8 @@ CHECK_ENV = env SLOW_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" TECH_LEF="$(cal
     SC_LEF="$(call flow_var,SC_LEF)" ADDITIONAL_LEFS="$(call flow_var,ADDITIONAL_LEFS)" \
     DESIGN_NAME=ct_slice CHECK_SDC=$(FUNC_SDC)
 
+REPORT_ENV = $(CHECK_ENV) FAST_LIB_FILES="$(call flow_var,FAST_LIB_FILES)"
+
 $(PNR_REPORTS)/constraints_synth.txt: $(PNR_RESULTS)/1_2_yosys.v
 	mkdir -p $(PNR_REPORTS)
 	$(CHECK_ENV) CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_REPORT=$@.tmp $(PNR_EXE) -exit flow/check_constraints.tcl
@@ -52,6 +54,60 @@ $(LAYOUT_DIR)/placed.def: $(PNR_REPORTS)/constraints_synth.txt
 	mkdir -p $(LAYOUT_DIR)
 	DB_FILE=$(PNR_RESULTS)/3_place.odb DEF_FILE=$@.tmp NETLIST_FILE=$(LAYOUT_DIR)/placed.v \
 	    $(PNR_EXE) -exit flow/write_layout.tcl
-	$(CHECK_ENV) DB_FILE=$(PNR_RESULTS)/3_place.odb $(PNR_EXE) -exit flow/report_placed.tcl > $(PNR_REPORTS)/placed_timing.txt
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/3_place.odb REPORT_STAGE=placed \
+	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/placed_timing.txt
 	cp $(PNR_REPORTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
 	mv $@.tmp $@
+
+# CLOCK TREE, ROUTING AND FINISH
+.PHONY: cts route gds
+cts: $(LAYOUT_DIR)/placed.def
+	$(FLOW) cts
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/4_cts.odb REPORT_STAGE=cts \
+	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/cts_timing.txt
+
+route: cts
+	$(FLOW) route
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/5_1_grt.odb REPORT_STAGE=global_route \
+	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/global_route_timing.txt
+
+# The final DEF and GDS, with timing from the extracted parasitics of the routed layout.
+gds: $(LAYOUT_DIR)/ct_slice.gds
+
+$(LAYOUT_DIR)/ct_slice.gds: route
+	$(FLOW) finish
+	DB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(LAYOUT_DIR)/ct_slice.def NETLIST_FILE=$(LAYOUT_DIR)/ct_slice.v \
+	    $(PNR_EXE) -exit flow/write_layout.tcl
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/6_final.odb REPORT_STAGE=final SPEF_SLOW=$(PNR_RESULTS)/6_final.spef \
+	    SPEF_FAST=$(PNR_RESULTS)/6_final.spef $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/final_timing.txt
+	cp $(PNR_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# The timing views come from constraints without the driving cells, which a timing model would
+# otherwise count into every arc.
+HANDOFF_DIR = $(BUILD)/handoff
+VIEW_ENV = DB_FILE=$(PNR_RESULTS)/6_final.odb SPEF_FILE=$(PNR_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/views.sdc
+
+.PHONY: handoff
+handoff: $(LAYOUT_DIR)/ct_slice.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(LAYOUT_DIR)/ct_slice.gds $(LAYOUT_DIR)/ct_slice.def $(HANDOFF_DIR)/
+	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/ct_slice.v
+	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/ct_slice.spef
+	cp constraints/ct_slice.func.sdc constraints/ct_slice.shift.sdc flow/ct_slice.pins $(HANDOFF_DIR)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
+	$(VIEW_ENV) VIEW=lef VIEW_FILE=$(HANDOFF_DIR)/ct_slice.lef $(PNR_EXE) -exit flow/write_views.tcl
+	$(VIEW_ENV) VIEW=slow VIEW_FILE=$(HANDOFF_DIR)/ct_slice_slow.lib VIEW_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \
+	    $(PNR_EXE) -exit flow/write_views.tcl
+	$(VIEW_ENV) VIEW=fast VIEW_FILE=$(HANDOFF_DIR)/ct_slice_fast.lib VIEW_LIB_FILES="$(call flow_var,FAST_LIB_FILES)" \
+	    $(PNR_EXE) -exit flow/write_views.tcl
+	rm $(HANDOFF_DIR)/views.sdc
+
+# PICTURE
+.PHONY: picture
+picture: $(LAYOUT_DIR)/ct_slice.png
+
+$(LAYOUT_DIR)/ct_slice.png: $(LAYOUT_DIR)/ct_slice.gds
+	IMAGE_LEFS="$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)" \
+	    IMAGE_DEF=$(LAYOUT_DIR)/ct_slice.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/layout_image.tcl

@@ -40,6 +40,7 @@ set info_height 42.0
 set status_height 42.0
 set quota_height 33.6
 set column_gap 2.0       ;# between the 256x64 and the 256x128 of one way
+set clock_gap 1.0        ;# between the CLOCK macro and the quota file, for pin access at their corners
 set pin_channel 12.0     ;# between the facing pin edges of a pair
 set back_gap 4.0         ;# between the backs of neighbouring pairs
 set clock_channel 12.0   ;# in front of the CLOCK column's pins
@@ -59,7 +60,7 @@ set field_left [snap_down [expr {($core_left + $core_right - $field_width) / 2.0
 set key_y [snap_down [expr {$core_top - $key_height}] 0.048]
 set info_y [snap_down [expr {$key_y - $column_gap - $info_height}] 0.048]
 set quota_y [snap_down [expr {$core_top - $quota_height}] 0.048]
-set status_y [snap_down [expr {$quota_y - $status_height}] 0.048]
+set status_y [snap_down [expr {$quota_y - $clock_gap - $status_height}] 0.048]
 if {$field_left < $core_left || $info_y < [$core yMin] / double($dbu)} {
     error "the macro field ($field_width um wide, 128 um tall) does not fit the core"
 }

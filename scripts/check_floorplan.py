@@ -16,10 +16,11 @@ FLUSH_UM = 0.3
 PIN_CHANNEL_UM = 12.0
 
 # Utilization is judged over the core: cells, taps and macros, without fill and decap. The outline
-# puts the routed design at 54%. Hold buffers on the macro inputs (about 690 um2), the clock tree and
-# the repairs after it add about 2.5 points after placement, so a placed design is held to 51.5%
-# and a routed one to 54%, each within 1.5 points, which is the spread of that growth.
-UTILIZATION_TARGET = {"placed": 51.5, "routed": 54.0}
+# puts the routed design at 54%. From placement to routing the first full pass grew by 1.2 points
+# (clock tree, hold buffers on the macro inputs, repairs), so a placed design is held to 52.8%. The
+# tolerance is 1.5 points either way, the change that a retimed RTL or a new repair brings before the
+# outline is computed again.
+UTILIZATION_TARGET = {"placed": 52.8, "routed": 54.0}
 UTILIZATION_TOLERANCE = 1.5
 
 
@@ -182,7 +183,7 @@ def check_macros(design, sizes, settings, ways, failures):
     for macro in (status, quota):
         if macro["orient"] != "N":
             failures.append(f"{macro['name']} is {macro['orient']}, planned N")
-    if abs(status["left"] - quota["left"]) > 0.001 or not -0.001 < quota["bottom"] - status["top"] < 0.1:
+    if abs(status["left"] - quota["left"]) > 0.001 or not 0.5 < quota["bottom"] - status["top"] < 2.5:
         failures.append("the 256x32 and the 128x64 do not form one column with the 256x32 at the south")
     if core_top - quota["top"] > FLUSH_UM:
         failures.append("the CLOCK column is not flush with the core top")
