@@ -97,7 +97,13 @@ module ct_slice_tb;
 
   // BENCH STATE
   string test_name;
-  random_source rng = new(64'd1);
+
+  // Each process draws from its own source, so that the order of processes within a time step
+  // cannot change the stimulus.
+  random_source rng = new(64'd1);                        // sequences
+  random_source idle_rng = new(64'd2);                   // request fields while req_valid is low
+  random_source ready_rng = new(64'd3);                  // rsp_ready and slow_ready
+  random_source apb_rng = new(64'd4);                    // APB fields outside an access
   slice_model model;                          // advanced at every accepted request
   slice_model plan;                           // advanced when a request is queued
   int errors = 0;
@@ -200,10 +206,10 @@ module ct_slice_tb;
   record_t planned_record;
 
   function automatic void scramble_request();
-    req_opcode = rng.next32();
-    req_tenant = rng.next32();
-    req_action = rng.next32();
-    req_key = rng.key144();
+    req_opcode = idle_rng.next32();
+    req_tenant = idle_rng.next32();
+    req_action = idle_rng.next32();
+    req_key = idle_rng.key144();
   endfunction
 
   initial begin
@@ -240,8 +246,8 @@ module ct_slice_tb;
   initial begin
     forever begin
       @(negedge clk);
-      rsp_ready = rng.chance(rsp_ready_percent);
-      slow_ready = rng.chance(slow_ready_percent);
+      rsp_ready = ready_rng.chance(rsp_ready_percent);
+      slow_ready = ready_rng.chance(slow_ready_percent);
     end
   end
 
@@ -535,42 +541,42 @@ module ct_slice_tb;
       apb_judging = 1;
   end
 
-  // APB MASTER STATE
+  // APB MASTER
+  // Only processes of this module write the design's inputs. Verilator mis-scheduled the design
+  // when class tasks wrote them, so sequences post each access and each reset step here.
+  localparam int APB_WAIT_LIMIT = 300;
   int apb_reads = 0;
   int apb_writes = 0;
   int apb_errors_seen = 0;
 
-  // SEQUENCES
-  class bench_sequence;
+  bit apb_go = 0;
+  bit apb_go_at_once = 0;
+  bit apb_done = 0;
+  bit apb_abort = 0;
+  bit apb_go_write;
+  bit [11:0] apb_go_address;
+  bit [31:0] apb_go_data;
+  bit [31:0] apb_read_data;
+  bit apb_error;
+  bit apb_completed;
+  real apb_last_negedge = -1.0;
 
-    // APB MASTER
-    localparam int APB_WAIT_LIMIT = 300;
-    bit apb_abort = 0;
-    real apb_last_negedge = -1.0;
-
-    function bit quota_address(bit [11:0] address);
-      return {address[11:2], 2'b00} == ADDR_QUOTA_LIMIT || {address[11:2], 2'b00} == ADDR_QUOTA_COUNT;
-    endfunction
-
-    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
-                    output bit [31:0] read_data, output bit error, output bit completed,
-                    input bit at_once = 0);
-      int waited;
-      bit claims_slot;
-      completed = 0;
-      error = 0;
-      read_data = '0;
-      claims_slot = quota_address(address) || (write && {address[11:2], 2'b00} == ADDR_CTRL);
-      if (claims_slot)
-        liveness_resume = 64'h7fff_ffff_ffff_ffff;
-      if (!at_once && $realtime != apb_last_negedge)
+  initial begin
+    int waited;
+    forever begin
+      wait (apb_go);
+      apb_go = 0;
+      apb_completed = 0;
+      apb_error = 0;
+      apb_read_data = '0;
+      if (!apb_go_at_once && $realtime != apb_last_negedge)
         @(negedge pclk);
       apb_abort = 0;
       apb_psel = 1'b1;
       apb_penable = 1'b0;
-      apb_pwrite = write;
-      apb_paddr = address;
-      apb_pwdata = write ? data : rng.next32();
+      apb_pwrite = apb_go_write;
+      apb_paddr = apb_go_address;
+      apb_pwdata = apb_go_write ? apb_go_data : apb_rng.next32();
       @(negedge pclk);
       if (!apb_abort) begin
         apb_penable = 1'b1;
@@ -580,18 +586,101 @@ module ct_slice_tb;
           if (apb_abort)
             break;
           if (apb_pready === 1'b1) begin
-            read_data = apb_prdata;
-            error = apb_pslverr;
-            completed = 1;
+            apb_read_data = apb_prdata;
+            apb_error = apb_pslverr;
+            apb_completed = 1;
             break;
           end
           waited++;
           if (waited > APB_WAIT_LIMIT) begin
-            fail($sformatf("APB %s of %03h never completed", write ? "write" : "read", address));
+            fail($sformatf("APB %s of %03h never completed", apb_go_write ? "write" : "read", apb_go_address));
             break;
           end
         end
       end
+      if (!apb_abort) begin
+        @(negedge pclk);
+        apb_last_negedge = $realtime;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_rng.next32() & 1;
+        apb_paddr = apb_rng.next32();
+        apb_pwdata = apb_rng.next32();
+      end
+      apb_done = 1;
+    end
+  end
+
+  // RESET PINS
+  // Each step waits its delay in ns, then sets the resets that it names.
+  real reset_step_delay[$];
+  bit reset_step_core[$];
+  bit reset_step_apb[$];
+  bit reset_step_level[$];
+  bit reset_go = 0;
+  bit reset_done = 0;
+  bit reset_keep_offer = 0;
+
+  initial begin
+    forever begin
+      wait (reset_go);
+      reset_go = 0;
+      while (reset_step_delay.size() > 0) begin
+        bit core;
+        bit apb;
+        bit level;
+        #(reset_step_delay.pop_front());
+        core = reset_step_core.pop_front();
+        apb = reset_step_apb.pop_front();
+        level = reset_step_level.pop_front();
+        if (core) begin
+          rst_n = level;
+          if (!level) begin
+            send_queue.delete();
+            send_gaps.delete();
+            vector_outcomes.delete();
+            if (!reset_keep_offer)
+              req_valid = 1'b0;
+          end
+        end
+        if (apb) begin
+          presetn = level;
+          if (!level) begin
+            apb_abort = 1;
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+          end
+        end
+      end
+      reset_done = 1;
+    end
+  end
+
+  // SEQUENCES
+  class bench_sequence;
+
+    // REGISTER ACCESS
+    function bit quota_address(bit [11:0] address);
+      return {address[11:2], 2'b00} == ADDR_QUOTA_LIMIT || {address[11:2], 2'b00} == ADDR_QUOTA_COUNT;
+    endfunction
+
+    task apb_access(input bit write, input bit [11:0] address, input bit [31:0] data,
+                    output bit [31:0] read_data, output bit error, output bit completed,
+                    input bit at_once = 0);
+      bit claims_slot;
+      claims_slot = quota_address(address) || (write && {address[11:2], 2'b00} == ADDR_CTRL);
+      if (claims_slot)
+        liveness_resume = 64'h7fff_ffff_ffff_ffff;
+      apb_go_write = write;
+      apb_go_address = address;
+      apb_go_data = data;
+      apb_go_at_once = at_once;
+      apb_done = 0;
+      apb_go = 1;
+      wait (apb_done);
+      read_data = apb_read_data;
+      error = apb_error;
+      completed = apb_completed;
       if (claims_slot)
         liveness_resume = clk_edges + 8;
       if (completed) begin
@@ -604,23 +693,34 @@ module ct_slice_tb;
         if (!write && error && read_data !== 32'h0)
           fail($sformatf("read of %03h failed with PSLVERR but returned %h", address, read_data));
       end
-      if (!apb_abort) begin
-        @(negedge pclk);
-        apb_last_negedge = $realtime;
-        apb_psel = 1'b0;
-        apb_penable = 1'b0;
-        apb_pwrite = rng.next32() & 1;
-        apb_paddr = rng.next32();
-        apb_pwdata = rng.next32();
-      end
     endtask
 
-    // Drops an access in flight, as a master does when presetn falls.
-    function void apb_drop();
-      apb_abort = 1;
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+    // RESETS
+    function void reset_step(real delay_ns, bit core, bit apb, bit level);
+      reset_step_delay.push_back(delay_ns);
+      reset_step_core.push_back(core);
+      reset_step_apb.push_back(apb);
+      reset_step_level.push_back(level);
     endfunction
+
+    task run_reset_steps(bit keep_offer = 0);
+      reset_keep_offer = keep_offer;
+      reset_done = 0;
+      reset_go = 1;
+      wait (reset_done);
+    endtask
+
+    task core_reset_pulse(real low_ns, bit keep_offer = 0);
+      reset_step(0.0, 1, 0, 1'b0);
+      reset_step(low_ns, 1, 0, 1'b1);
+      run_reset_steps(keep_offer);
+    endtask
+
+    task presetn_pulse(real low_ns);
+      reset_step(0.0, 0, 1, 1'b0);
+      reset_step(low_ns, 0, 1, 1'b1);
+      run_reset_steps();
+    endtask
 
     // A FLUSH written while one runs is ignored, so only the first one sets the window.
     function void flush_started();
@@ -751,16 +851,12 @@ module ct_slice_tb;
       plan.copy_from(model);
     endfunction
 
-    // Both resets low together for low_ns, released on a clk falling edge.
+    // Both resets low together for low_ns from a clk falling edge
     task reset_both(real low_ns = 40.0);
       @(negedge clk);
-      rst_n = 1'b0;
-      presetn = 1'b0;
-      apb_drop();
-      #(low_ns);
-      @(negedge clk);
-      rst_n = 1'b1;
-      presetn = 1'b1;
+      reset_step(0.0, 1, 1, 1'b0);
+      reset_step(low_ns, 1, 1, 1'b1);
+      run_reset_steps();
     endtask
 
     task wait_initialised();
@@ -830,11 +926,6 @@ module ct_slice_tb;
       vector_outcomes.push_back(outcome);
     endfunction
 
-    function void clear_driver();
-      send_queue.delete();
-      send_gaps.delete();
-      vector_outcomes.delete();
-    endfunction
 
     function request_t make_request(bit [1:0] op, int tenant, bit [143:0] key);
       request_t request;
@@ -883,8 +974,12 @@ module ct_slice_tb;
     bench = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      rng = new(64'(seed));
+    if ($value$plusargs("seed=%d", seed)) begin
+      rng = new(64'(seed) << 2);
+      idle_rng = new((64'(seed) << 2) + 1);
+      ready_rng = new((64'(seed) << 2) + 2);
+      apb_rng = new((64'(seed) << 2) + 3);
+    end
     void'($value$plusargs("max_errors=%d", max_errors));
     note($sformatf("test=%s, clk period %0.3f ns", test_name, period_ns));
 

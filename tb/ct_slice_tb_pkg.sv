@@ -122,8 +122,8 @@ package ct_slice_tb_pkg;
     return mask;
   endfunction
 
-  // Stimulus comes from this generator rather than $urandom, so that both simulators see the same
-  // sequence and a gate-level reseed of $urandom changes nothing.
+  // Stimulus comes from this generator rather than $urandom, so that a run repeats exactly and a
+  // gate-level reseed of $urandom changes nothing.
   class random_source;
     bit [63:0] state;
 
@@ -158,9 +158,11 @@ package ct_slice_tb_pkg;
     endfunction
 
     function bit [143:0] key144();
-      bit [63:0] top;
-      top = next64();
-      return {top[15:0], next64(), next64()};
+      bit [143:0] key;
+      key[143:128] = next64();
+      key[127:64] = next64();
+      key[63:0] = next64();
+      return key;
     endfunction
   endclass
 

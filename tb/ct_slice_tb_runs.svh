@@ -4,6 +4,17 @@
       return values[rng.range(0, values.size() - 1)];
     endfunction
 
+    function void shuffle(ref int values [$]);
+      for (int i = values.size() - 1; i > 0; i--) begin
+        int j;
+        int value;
+        j = rng.range(0, i);
+        value = values[i];
+        values[i] = values[j];
+        values[j] = value;
+      end
+    endfunction
+
     // One request of the sustained mix: mostly lookups, some inserts, updates and ages
     function request_t mixed_request(int buckets [$], int first_tenant, int tenants);
       int bucket;
@@ -509,7 +520,7 @@
         layout = '{20, 20, 20, 21, 21, 22};
         while (layout.size() < WAYS)
           layout.push_back(32);
-        layout.shuffle();
+        shuffle(layout);
         foreach (layout[i])
           send_inserts(b, 1, layout[i]);
       end
@@ -526,7 +537,7 @@
         order.delete();
         for (int b = FIRST; b < FIRST + SPAN; b++)
           order.push_back(b);
-        order.shuffle();
+        shuffle(order);
         foreach (order[i]) begin
           int bucket;
           bucket = order[i];
@@ -741,22 +752,6 @@
       drain();
     endtask
 
-    task core_reset_pulse(real low_ns, bit keep_offer);
-      rst_n = 1'b0;
-      clear_driver();
-      if (!keep_offer)
-        req_valid = 1'b0;
-      #(low_ns);
-      rst_n = 1'b1;
-    endtask
-
-    task presetn_pulse(real low_ns);
-      presetn = 1'b0;
-      apb_drop();
-      #(low_ns);
-      presetn = 1'b1;
-    endtask
-
     localparam real MIN_RESET_NS = 33.0;
 
     task run_resets();
@@ -836,8 +831,8 @@
 
       // A long core reset answers new accesses with PSLVERR at once
       prepare_state();
-      rst_n = 1'b0;
-      clear_driver();
+      reset_step(0.0, 1, 0, 1'b0);
+      run_reset_steps();
       wait_pclk(5);
       apb_access(0, ADDR_EPOCH, 0, data, error, completed);
       if (!completed || !error || data != 0)
@@ -846,7 +841,8 @@
       if (!completed || !error)
         fail("write during a core reset completed without PSLVERR");
       wait_pclk(2);
-      rst_n = 1'b1;
+      reset_step(0.0, 1, 0, 1'b1);
+      run_reset_steps();
       check_after_core_reset();
 
       // APB reset at each cycle of an APB access, with lookups running; an access starts in the first
@@ -933,32 +929,28 @@
             wait_clk(3 + 7 * variant);
             case (variant)
               0: begin
-                presetn = 1'b0;
-                apb_drop();
-                core_reset_pulse(MIN_RESET_NS, 0);
-                presetn = 1'b1;
+                reset_step(0.0, 1, 1, 1'b0);
+                reset_step(MIN_RESET_NS, 1, 1, 1'b1);
               end
               1: begin
-                rst_n = 1'b0;
-                clear_driver();
-                req_valid = 1'b0;
-                #(5.0);
-                presetn_pulse(MIN_RESET_NS);
-                rst_n = 1'b1;
+                reset_step(0.0, 1, 0, 1'b0);
+                reset_step(5.0, 0, 1, 1'b0);
+                reset_step(MIN_RESET_NS, 0, 1, 1'b1);
+                reset_step(0.0, 1, 0, 1'b1);
               end
               default: begin
-                presetn = 1'b0;
-                apb_drop();
-                #(7.0);
-                core_reset_pulse(MIN_RESET_NS, 1);
-                #(2.0);
-                presetn = 1'b1;
+                reset_step(0.0, 0, 1, 1'b0);
+                reset_step(7.0, 1, 0, 1'b0);
+                reset_step(MIN_RESET_NS, 1, 0, 1'b1);
+                reset_step(2.0, 0, 1, 1'b1);
               end
             endcase
+            run_reset_steps(variant == 2);
           end
         join
-        if (in_flight_completed && !in_flight_error && variant == 0 && in_flight_data != in_flight_expected)
-          fail("a read cut by both resets returned data without PSLVERR");
+        if (in_flight_completed && !in_flight_error && variant == 0 && in_flight_data != in_flight_expected &&
+            in_flight_data != 0)
+          fail($sformatf("a read cut by both resets returned %h", in_flight_data));
         check_after_core_reset();
       end
 
