@@ -32,6 +32,38 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1_q", "u_apb_core_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset is synchronized for assertion and release in each receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q"]
+modes = ["func"]
+reason = "the APB reset is synchronized for assertion and release in the pclk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_side.request_q", "u_regs.acknowledge_q"]
+reason = "four-phase request and acknowledge between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_side.request_write_q", "u_apb_side.request_address_q", "u_apb_side.request_wdata_q"]
+to = ["u_regs.access_write_q", "u_regs.access_word_q", "u_regs.access_wdata_q"]
+reason = "held while the request is high, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_rdata_q", "u_regs.response_error_q"]
+to = ["u_apb_side.prdata_q", "u_apb_side.pslverr_q"]
+reason = "held while the acknowledge is high, captured on the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
