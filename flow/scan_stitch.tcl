@@ -54,7 +54,10 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [band_order [dict get $flops pclk]]
 
 # STITCH
-# SDFH has only QN, so each hop inverts: the flop at position p stores scan_in XOR (p mod 2).
+# SDFH has only QN, so each hop inverts: the flop at position p stores scan_in XOR (p mod 2). Each
+# scan port gets a buffer of its own, since the last flop's output also drives functional logic.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
@@ -80,12 +83,24 @@ proc remove_drivers {net} {
     }
 }
 
+proc port_buffer {block master name input location} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
 set report [open $::env(SCAN_REPORT) w]
 puts $report "# chain position clock stored instance"
 set index 0
 foreach members $chains {
     if {![llength $members]} { error "scan chain $index is empty" }
-    set previous [port_net $block scan_in\[$index\]]
+    set first [lindex $members 0 0]
+    set previous [port_buffer $block $buffer_master "scan_in_buffer_$index" \
+        [port_net $block scan_in\[$index\]] [$first getLocation]]
     set position 0
     foreach member $members {
         lassign $member inst x y clock
@@ -93,7 +108,7 @@ foreach members $chains {
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_net_${index}_$position"]
+            set previous [odb::dbNet_create $block "scan_chain_${index}_$position"]
             $output connect $previous
         }
         puts $report [format "%d %d %s %s %s" $index $position $clock \
@@ -108,7 +123,8 @@ foreach members $chains {
         $out_port disconnect
         if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
     }
-    $out_port connect $previous
+    set last [lindex $members end 0]
+    $out_port connect [port_buffer $block $buffer_master "scan_out_buffer_$index" $previous [$last getLocation]]
     puts "scan chain $index: $position flops on $clock"
     incr index
 }
