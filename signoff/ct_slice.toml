@@ -1,4 +1,4 @@
-include = "signoff/ct_slice.limits.toml"
+include = ["signoff/ct_slice.limits.toml", "flow/ct_slice.feeds.toml"]
 design = "design.json"
 
 [files]
@@ -31,6 +31,12 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# NETLIST
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB side takes an access from its setup phase, and registers are word addressed"
 
 # CROSSINGS
 [[crossing]]
