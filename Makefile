@@ -7,9 +7,10 @@ CONFIG := signoff/ct_slice.toml
 
 include tools/tools.mk
 include flow/flow.mk
--include tb/bench.mk
+include tb/bench.mk
+include tb/checks.mk
 
-.PHONY: ci model-test lock check-design early floorplan-check signoff clean
+.PHONY: ci model-test lock check-design early floorplan-check final-floorplan-check signoff own-checks clean
 
 # REFERENCE MODEL
 model-test:
@@ -28,6 +29,9 @@ early: build/layout/placed.def
 floorplan-check: build/layout/placed.def
 	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def
 
+final-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py build/layout/ct_slice.def
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(PYTHON) scripts/run_checks.py \
@@ -40,8 +44,20 @@ ci:
 	  "early=make early"
 
 # FULL SIGN-OFF
+# The sign-off command judges the layout; the project's own checks cover what it does not measure.
+# Both run to their end, and either failing fails the target.
+own-checks:
+	$(PYTHON) scripts/run_checks.py \
+	  "scan_shift=make scan-shift" \
+	  "reset_x=make reset-x" \
+	  "vt_share=make vt-share" \
+	  "floorplan=make final-floorplan-check"
+
 signoff: gds handoff
-	$(SIGNOFF) run $(CONFIG)
+	@failed=0; \
+	$(SIGNOFF) run $(CONFIG) || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
 
 clean:
 	rm -rf build/*
