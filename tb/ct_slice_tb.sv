@@ -104,8 +104,8 @@ module ct_slice_tb;
   random_source idle_rng = new(64'd2);                   // request fields while req_valid is low
   random_source ready_rng = new(64'd3);                  // rsp_ready and slow_ready
   random_source apb_rng = new(64'd4);                    // APB fields outside an access
-  slice_model model;                          // advanced at every accepted request
-  slice_model plan;                           // advanced when a request is queued
+  slice_model model = new();                  // advanced at every accepted request
+  slice_model plan = new();                   // advanced when a request is queued
   int errors = 0;
   int max_errors = 1;
   longint watchdog_edges = 400000;
@@ -537,7 +537,7 @@ module ct_slice_tb;
           apb_pslverr !== 1'b1)
         fail("APB access completed without PSLVERR during a core reset");
     end
-    if (presetn === 1'b0 && apb_low_edges == 3)
+    if (presetn === 1'b0 && apb_low_edges == 4)
       apb_judging = 1;
   end
 
@@ -926,7 +926,6 @@ module ct_slice_tb;
       vector_outcomes.push_back(outcome);
     endfunction
 
-
     function request_t make_request(bit [1:0] op, int tenant, bit [143:0] key);
       request_t request;
       bit [3:0] state;
@@ -940,7 +939,11 @@ module ct_slice_tb;
 
     function request_t age_request(int bucket);
       request_t request;
-      request = make_request(OP_AGE, rng.range(0, 255), rng.key144());
+      int tenant;
+      bit [143:0] key;
+      tenant = rng.range(0, 255);
+      key = rng.key144();
+      request = make_request(OP_AGE, tenant, key);
       request.action[7:0] = bucket;
       return request;
     endfunction
@@ -956,10 +959,6 @@ module ct_slice_tb;
       return plan.entry[bucket][ways[rng.range(0, ways.size() - 1)]].key;
     endfunction
 
-    function int valid_ways(slice_model source, int bucket);
-      return WAYS - source.free_ways(bucket);
-    endfunction
-
     `include "ct_slice_tb_runs.svh"
 
   endclass
@@ -969,8 +968,6 @@ module ct_slice_tb;
   // TEST SELECTION
   initial begin
     int seed;
-    model = new();
-    plan = new();
     bench = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

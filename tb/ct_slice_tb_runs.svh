@@ -566,7 +566,10 @@
       end
       drain();
 
-      // The plan's outcomes are the ones the design just matched, response for response.
+      // The plan's outcomes are the ones the design just matched, response for response. The
+      // criterion: no insert from a tenant under quota finds no victim, no entry of a tenant under
+      // quota is evicted, and each over-quota tenant's share of the evictions lies within 15 points
+      // of its share of the over-quota entries at the start.
       total = 0;
       foreach (over_tenants[k])
         total += evicted[over_tenants[k]];
@@ -752,7 +755,10 @@
       drain();
     endtask
 
-    localparam real MIN_RESET_NS = 33.0;
+    // Minimum length of either reset: three pclk and three clk cycles
+    function real min_reset_ns();
+      return 30.0 + 3.0 * period_ns;
+    endfunction
 
     task run_resets();
       bit [31:0] data;
@@ -774,7 +780,7 @@
         mark = accepted;
         wait (accepted >= mark + 8);
         wait_clk(offset);
-        core_reset_pulse(MIN_RESET_NS, offset % 2);
+        core_reset_pulse(min_reset_ns(), offset % 2);
         fork
           begin
             bit [31:0] status;
@@ -806,7 +812,7 @@
           begin
             wait (apb_psel === 1'b1);
             wait_clk(offset);
-            core_reset_pulse(MIN_RESET_NS, 0);
+            core_reset_pulse(min_reset_ns(), 0);
           end
         join
         if (!in_flight_completed)
@@ -858,7 +864,7 @@
           begin
             wait (apb_psel === 1'b1);
             wait_clk(offset);
-            presetn_pulse(MIN_RESET_NS);
+            presetn_pulse(min_reset_ns());
             apb_access(1, ADDR_EPOCH, 32'h0000_2000 + offset, data, error, completed, 1);
             if (!completed || error)
               fail("write in the first pclk cycle after an APB reset failed");
@@ -897,7 +903,7 @@
           begin
             wait (apb_penable === 1'b1);
             wait_pclk(variant == 0 ? 4 : 1);
-            presetn_pulse(MIN_RESET_NS);
+            presetn_pulse(min_reset_ns());
           end
         join
         apb_access(1, ADDR_TIMEOUT, 32'h0000_0123, data, error, completed, 1);
@@ -930,18 +936,18 @@
             case (variant)
               0: begin
                 reset_step(0.0, 1, 1, 1'b0);
-                reset_step(MIN_RESET_NS, 1, 1, 1'b1);
+                reset_step(min_reset_ns(), 1, 1, 1'b1);
               end
               1: begin
                 reset_step(0.0, 1, 0, 1'b0);
                 reset_step(5.0, 0, 1, 1'b0);
-                reset_step(MIN_RESET_NS, 0, 1, 1'b1);
+                reset_step(min_reset_ns(), 0, 1, 1'b1);
                 reset_step(0.0, 1, 0, 1'b1);
               end
               default: begin
                 reset_step(0.0, 0, 1, 1'b0);
                 reset_step(7.0, 1, 0, 1'b0);
-                reset_step(MIN_RESET_NS, 1, 0, 1'b1);
+                reset_step(min_reset_ns(), 1, 0, 1'b1);
                 reset_step(2.0, 0, 1, 1'b1);
               end
             endcase
@@ -956,7 +962,7 @@
 
       // An APB reset alone keeps everything
       write_register(ADDR_EPOCH, 32'h0000_4321);
-      presetn_pulse(MIN_RESET_NS);
+      presetn_pulse(min_reset_ns());
       check_register(ADDR_EPOCH);
       check_events();
     endtask
@@ -1341,14 +1347,19 @@
 
     // TABLE
     task run_table();
+      localparam int INSERTER = 255;
+      localparam int FILLER = 254;
       bit [143:0] keys [$];
-      watchdog_edges = 80000;
+      watchdog_edges = 150000;
       start_run();
 
-      // Every way of every bucket
+      // Every way of every bucket. Way 4 of bucket b holds tenant b and the other ways hold the
+      // tenants above it, with the inserter where those run out.
       for (int b = 0; b < BUCKETS; b++)
         for (int w = 0; w < WAYS; w++) begin
-          send_inserts(b, 1, (b + w) % 64);
+          int tenant;
+          tenant = w == 4 ? b : b + 1 + (w < 4 ? w : w - 1);
+          send_inserts(b, 1, tenant < INSERTER ? tenant : INSERTER);
           keys.push_back(plan.entry[b][w].key);
         end
       drain();
@@ -1359,18 +1370,41 @@
         send(make_request(OP_LOOKUP, 0, keys[i]));
       drain();
       check_quota(0);
-      check_quota(63);
+      check_quota(254);
       check_events();
 
-      // Hands move in a few buckets
-      over_limit(10, 4);
-      for (int b = 0; b < 16; b++)
-        send_inserts(b, 2, 70);
+      // Every tenant one over its limit, the limits written in a random order. Inserts from the top
+      // bucket down then find only the way-4 tenant over quota, since each tenant above it was
+      // credited back to its limit by its own bucket in an earlier slot, and each victim leaves its
+      // bucket's hand at way 5. Tenant 2 comes last and two over, so that no limit write recomputes
+      // the over-quota state of a tenant other than its own without being seen.
+      begin
+        int order [$];
+        for (int t = 0; t < INSERTER; t++)
+          if (t != 2)
+            order.push_back(t);
+        shuffle(order);
+        order.push_back(2);
+        foreach (order[i]) begin
+          int above;
+          above = order[i] == 2 ? 2 : 1;
+          set_limit(order[i], model.count[order[i]] - above);
+        end
+      end
+      sync_plan();
+      for (int b = BUCKETS - 1; b >= 0; b--) begin
+        send_inserts(b, 1, INSERTER);
+        if (b > 2 && b < INSERTER && planned_record.tenant != b)
+          fail($sformatf("stimulus for bucket %0d planned tenant %0d as the victim", b, planned_record.tenant));
+      end
       drain();
-      write_register(ADDR_EPOCH, 32'h0077);
-      set_limit(5, 16'h1234);
+      for (int t = 0; t < TENANTS; t += 17)
+        check_quota(t);
+      check_events();
 
       // FLUSH clears entries, counts and hands and keeps limits, registers and event counters
+      write_register(ADDR_EPOCH, 32'h0077);
+      set_limit(5, 16'h1234);
       write_register(ADDR_CTRL, 32'h3);
       write_register(ADDR_QUOTA_INDEX, 10);
       check_register(ADDR_QUOTA_COUNT);
@@ -1378,7 +1412,6 @@
       check_register(ADDR_EPOCH);
       check_quota(5);
       check_quota(10);
-      check_quota(70);
       check_events();
       sync_plan();
       for (int i = 0; i < 512; i++)
@@ -1387,20 +1420,33 @@
         send(age_request(b));
       drain();
 
-      // Refill: CLOCK starts again from way 0
-      for (int b = 0; b < 16; b++) begin
-        send_inserts(b, 4, 10);
-        send_inserts(b, 4, 11);
+      // The filler tenant fills the table again and goes over quota. The first insert into each
+      // bucket clears every reference bit and takes the way at the hand, which the flush returned to
+      // 0. Once ways 1 to 4 are referenced, the second takes way 5 and the third way 6; a hand left
+      // at any way up to 4 would take way 1 instead. Way 3 is referenced first, so that the requests
+      // to the other ways must leave its bit alone.
+      set_limit(FILLER, 16'hFFFF);
+      sync_plan();
+      for (int b = 0; b < BUCKETS; b++)
+        send_inserts(b, WAYS, FILLER);
+      drain();
+      over_limit(FILLER, model.count[FILLER]);
+      for (int b = 0; b < BUCKETS; b++)
+        send_inserts(b, 1, INSERTER);
+      for (int b = 0; b < BUCKETS; b++) begin
+        send(make_request(OP_LOOKUP, 0, plan.entry[b][3].key));
+        send(make_request(OP_LOOKUP, 0, plan.entry[b][1].key));
+        send(make_request(OP_UPDATE, 0, plan.entry[b][2].key));
+        send(make_request(OP_INSERT, INSERTER, plan.entry[b][4].key));
       end
+      for (int round = 0; round < 2; round++)
+        for (int b = 0; b < BUCKETS; b++)
+          send_inserts(b, 1, INSERTER);
       drain();
-      over_limit(10, 2);
-      for (int b = 0; b < 16; b++)
-        send_inserts(b, 1, 12);
-      drain();
-      check_quota(10);
-      check_quota(12);
+      check_quota(FILLER);
+      check_quota(INSERTER);
 
-      // A second flush from CTRL.FLUSH alone, with ENABLE held
+      // A flush from CTRL.FLUSH alone, with ENABLE held
       flush_table(32'h3);
       sync_plan();
       for (int b = 0; b < 16; b++)
