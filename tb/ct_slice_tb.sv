@@ -100,10 +100,10 @@ module ct_slice_tb;
 
   // Each process draws from its own source, so that the order of processes within a time step
   // cannot change the stimulus.
-  random_source rng = new(64'd1);                        // sequences
-  random_source idle_rng = new(64'd2);                   // request fields while req_valid is low
-  random_source ready_rng = new(64'd3);                  // rsp_ready and slow_ready
-  random_source apb_rng = new(64'd4);                    // APB fields outside an access
+  random_source rng = new(64'd1);             // sequences
+  random_source idle_rng = new(64'd2);        // request fields while req_valid is low
+  random_source ready_rng = new(64'd3);       // rsp_ready and slow_ready
+  random_source apb_rng = new(64'd4);         // APB fields outside an access
   slice_model model = new();                  // advanced at every accepted request
   slice_model plan = new();                   // advanced when a request is queued
   int errors = 0;
@@ -185,7 +185,7 @@ module ct_slice_tb;
   longint window_last_edge = 0;
   int hit_latency_max = 0;
 
-  longint event_totals [EVENT_COUNTERS] = '{default: 0}; // never cleared
+  longint event_totals [EVENT_COUNTERS] = '{default: 0};  // never cleared
   int status_seen [STATUS_CODES] = '{default: 0};
   int reason_seen [3] = '{default: 0};
   longint responses_done = 0;

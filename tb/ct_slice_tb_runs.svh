@@ -390,7 +390,7 @@
       set_limit(T, 8);
       sync_plan();
 
-      // Five entries of T at distinct ages beside three of U
+      // Five entries of T at distinct ages, and U fills the bucket
       for (int i = 0; i < 5; i++) begin
         write_register(ADDR_EPOCH, 4 * i);
         sync_plan();
@@ -835,7 +835,7 @@
         check_after_core_reset();
       end
 
-      // A long core reset answers new accesses with PSLVERR at once
+      // A long core reset answers new accesses with PSLVERR
       prepare_state();
       reset_step(0.0, 1, 0, 1'b0);
       run_reset_steps();
@@ -979,7 +979,7 @@
       write_register(ADDR_EPOCH, 32'h0001_2345);
       check_register(ADDR_EPOCH);
 
-      // Eight entries, three of them looked up, then aged one AGE at a time back to back
+      // Full buckets with some entries looked up, then aged one AGE at a time back to back
       write_register(ADDR_TIMEOUT, 32'h10);
       write_register(ADDR_EPOCH, 32'h100);
       sync_plan();
@@ -1376,8 +1376,8 @@
       // Every tenant one over its limit, the limits written in a random order. Inserts from the top
       // bucket down then find only the way-4 tenant over quota, since each tenant above it was
       // credited back to its limit by its own bucket in an earlier slot, and each victim leaves its
-      // bucket's hand at way 5. Tenant 2 comes last and two over, so that no limit write recomputes
-      // the over-quota state of a tenant other than its own without being seen.
+      // bucket's hand at way 5. Tenant 2 comes last and two over, so that a limit write that also
+      // recomputed another tenant would leave that tenant in the wrong state.
       begin
         int order [$];
         for (int t = 0; t < INSERTER; t++)
