@@ -76,7 +76,9 @@
       "+test=resets",
       "+test=age",
       "+test=backpressure",
-      "+test=apb_traffic"
+      "+test=apb_traffic",
+      "+test=table",
+      "+test=quota"
     ]
   },
   "spec": "doc/interface.rst",
