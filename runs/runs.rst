@@ -27,3 +27,13 @@ hold at the fast corner. A dash means the stage did not produce that figure.
      - -
      - 3,053 at 10 ways
      - ``r01_first_synthesis.rst``
+   * - r02
+     - 3c00b5b
+     - GDS, full sign-off
+     - +71.0 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0.4% of die (global route)
+     - 0
+     - 5,142 cells, 54.1% utilization
+     - ``r02_first_full_pass.rst``
