@@ -110,11 +110,28 @@ Macro area at 10 ways:
 Outline
 ~~~~~~~
 
-The first outline takes the synthesized cell area (about 3,000 um2 at 10 ways) plus 25% for scan flops,
-hold buffers on the macro inputs, taps, the clock tree and repair, so the core holds about 25,500 um2 of
-cells and macros. At 54% that is about 47,200 um2, or 266 x 178 um at 1.5:1 with the long side south.
-The outline is computed again at RTL freeze from the first full pass's routed cell area (cells, taps and
-macros over the core, fill and decap aside) and then sits at 54% (design review, DR-11).
+The first outline took the synthesized cell area (about 3,000 um2 at 10 ways) plus 25% for scan flops,
+hold buffers on the macro inputs, taps, the clock tree and repair, so the core held about 25,500 um2 of
+cells and macros. At 54% that gave 266 x 177 um at 1.5:1.
+
+The first full pass routed at 57.5% on that outline, so its cells, taps and macros (fill and decap
+aside) took 27,072 um2 (design review, DR-11). At 54% that needs 50,134 um2, or 274.2 x 182.8 um at 1.5:1.
+On the placement grid the frozen outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - core
+     - 274.59 x 183.06
+     - 50,266
+   * - die (2.16 um margin each side)
+     - 278.91 x 187.38
+     - 52,262
+
+The routed layout on it sits at 54.1% (run r02).
 
 Floorplan
 ---------
@@ -125,8 +142,9 @@ Floorplan
 - The fakeram pins are all on one vertical edge (M4), so ways pair up facing each other across a
   channel, the even way mirrored. The capture registers and key compare of both ways sit in that
   channel, so only match, tenant, epoch and selected data come down to the band, not 1,920 bits.
-- The CLOCK macro and the quota file form one more column between two pairs in the middle of the row, CLOCK macro at
-  its south end, pins facing a channel that opens into the select logic below it. The victim-select
+- The CLOCK macro and the quota file form one more column between two pairs in the middle of the row,
+  CLOCK macro at its south end and 1 um below the quota file, pins facing a channel that opens into the
+  select logic below it. The victim-select
   logic keeps spare room there for the ECO.
 - APB and the register file sit in the south-west corner beside the west pins.
 - The farthest path runs from the select logic to the top of an outer 256x128, about 270 um
@@ -143,8 +161,8 @@ Pins
 
 The request, response and slow-path groups sit on the south edge, west to east, each in the order of the
 port table and each bus from bit 0 upwards, which is the frozen order of the neighbour's north edge.
-That is 180 request, 30 response and 180 slow-path pins, 390 over about 266 um, or one pin every
-0.68 um. APB,
+That is 180 request, 30 response and 180 slow-path pins, 390 over 274.59 um, or one pin every
+0.70 um. APB,
 clocks, resets and scan sit on the west edge (102 pins over about 178 um). The pin-order file
 ``flow/ct_slice.pins`` is written from this rule by its generator and is a hand-off view.
 
