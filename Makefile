@@ -4,6 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/ct_slice.toml
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include flow/flow.mk
@@ -55,7 +56,7 @@ own-checks:
 
 signoff: gds handoff
 	@failed=0; \
-	$(SIGNOFF) run $(CONFIG) || failed=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
