@@ -61,6 +61,43 @@
       sync_plan();
     endtask
 
+    // Fills an empty bucket in way order
+    function void fill_bucket(int bucket, int tenants [$]);
+      foreach (tenants[w]) begin
+        send_inserts(bucket, 1, tenants[w]);
+        if (!plan.valid[bucket][w] || plan.entry[bucket][w].tenant != tenants[w])
+          fail($sformatf("stimulus left way %0d of bucket %0d without tenant %0d", w, bucket, tenants[w]));
+      end
+    endfunction
+
+    function void expect_victim(int tenant, string what);
+      if (planned_response.status != ST_INSERTED_EVICT || planned_record.tenant != tenant)
+        fail($sformatf("stimulus for %s planned %s with victim tenant %0d, wanted tenant %0d", what,
+                       status_name(planned_response.status), planned_record.tenant, tenant));
+    endfunction
+
+    // Two requests in consecutive slots, with the planned outcome of each kept
+    response_t pair_response [2];
+    record_t pair_record [2];
+
+    task send_back_to_back(request_t first, request_t second);
+      drain();
+      window_accepts = 0;
+      window_open = 1;
+      spacing_check = 1;
+      send(first);
+      pair_response[0] = planned_response;
+      pair_record[0] = planned_record;
+      send(second);
+      pair_response[1] = planned_response;
+      pair_record[1] = planned_record;
+      drain();
+      window_open = 0;
+      spacing_check = 0;
+      if (window_accepts != 2)
+        fail($sformatf("%0d requests accepted for a back-to-back pair", window_accepts));
+    endtask
+
     // WORKLOAD
     task run_workload();
       int buckets [$];
@@ -612,6 +649,128 @@
       check_quota(23);
       check_quota(33);
       check_events();
+
+      run_next_slot_credit();
+      check_events();
+    endtask
+
+    // CREDIT SEEN IN THE NEXT SLOT
+    // Insert A evicts an entry of tenant V, and insert B follows in the next slot into a bucket where
+    // V's entry sits in the target way. V starts one over (B must take its own tenant's oldest entry)
+    // or two over (B must take V's entry), with A and B in two buckets or in one.
+
+    // The sweeper holds the two ways after the target, or ways 0 and 1 when those run out, so that two
+    // sweeps can take both its entries and leave the hand just after them.
+    function void sweeper_ways(int target, output int first, output int second);
+      first = target <= WAYS - 3 ? target + 1 : 0;
+      second = first + 1;
+    endfunction
+
+    function void sweep_layout(int target, int tenant, bit second_entry, int owner, int sweeper, int filler,
+                               ref int layout [$]);
+      int first;
+      int second;
+      int owned;
+      layout.delete();
+      repeat (WAYS)
+        layout.push_back(filler);
+      sweeper_ways(target, first, second);
+      layout[target] = tenant;
+      layout[first] = sweeper;
+      layout[second] = sweeper;
+      if (second_entry)
+        layout[(second + 1) % WAYS] = tenant;
+      owned = 0;
+      foreach (layout[w])
+        if (owner >= 0 && owned < 3 && layout[w] == filler) begin
+          layout[w] = owner;
+          owned++;
+        end
+    endfunction
+
+    task run_next_slot_credit();
+      localparam int U = 34;
+      localparam int I = 35;
+      localparam int X = 36;
+      localparam int F = 37;
+      localparam int FIRST_V = 64;
+      localparam int FIRST_BUCKET = 130;
+      localparam int SCENARIOS = 4 * WAYS;
+      int a_buckets [SCENARIOS];
+      int b_buckets [SCENARIOS];
+      int prepared [$];
+      int layout [$];
+      bit [143:0] keys [$];
+
+      // Scenario s has V = FIRST_V + s in way s % WAYS of B's bucket. The first 2 * WAYS scenarios give
+      // A a bucket of its own, the others send A and B to one bucket with V's first entry at the hand.
+      for (int s = 0; s < SCENARIOS; s++) begin
+        bit same;
+        same = s >= 2 * WAYS;
+        b_buckets[s] = FIRST_BUCKET + s;
+        sweep_layout(s % WAYS, FIRST_V + s, same, U, X, F, layout);
+        fill_bucket(b_buckets[s], layout);
+        prepared.push_back(b_buckets[s]);
+        if (same) begin
+          a_buckets[s] = b_buckets[s];
+        end
+        else begin
+          a_buckets[s] = FIRST_BUCKET + SCENARIOS + s;
+          sweep_layout((s + WAYS / 2) % WAYS, FIRST_V + s, 0, -1, X, F, layout);
+          fill_bucket(a_buckets[s], layout);
+          prepared.push_back(a_buckets[s]);
+        end
+      end
+      drain();
+
+      // Two sweeps. With X alone over quota the first takes X's lower entry. Once X's other entry is
+      // referenced again, the second takes it with V over quota as well, which clears V's reference bits.
+      set_limit(X, 0);
+      sync_plan();
+      foreach (prepared[i]) begin
+        send_inserts(prepared[i], 1, F);
+        expect_victim(X, "first sweep");
+      end
+      foreach (prepared[i]) begin
+        keys_of(prepared[i], X, keys);
+        send(make_request(OP_LOOKUP, F, keys[0]));
+      end
+      drain();
+      for (int s = 0; s < SCENARIOS; s++)
+        set_limit(FIRST_V + s, int'(model.count[FIRST_V + s]) - ((s / WAYS) % 2 == 0 ? 1 : 2));
+      sync_plan();
+      foreach (prepared[i]) begin
+        send_inserts(prepared[i], 1, F);
+        expect_victim(X, "second sweep");
+      end
+      drain();
+
+      // A from tenant I and B from tenant U, back to back
+      for (int s = 0; s < SCENARIOS; s++) begin
+        int tenant;
+        int target;
+        bit one_over;
+        bit [143:0] target_key;
+        tenant = FIRST_V + s;
+        target = s % WAYS;
+        one_over = (s / WAYS) % 2 == 0;
+        target_key = plan.entry[b_buckets[s]][target].key;
+        if (plan.entry[b_buckets[s]][target].tenant != tenant || plan.referenced[b_buckets[s]][target])
+          fail($sformatf("stimulus left no unreferenced entry of tenant %0d in way %0d of bucket %0d", tenant,
+                         target, b_buckets[s]));
+        send_back_to_back(make_request(OP_INSERT, I, key_in_bucket(a_buckets[s])),
+                          make_request(OP_INSERT, U, key_in_bucket(b_buckets[s])));
+        if (pair_response[0].status != ST_INSERTED_EVICT || pair_record[0].tenant != tenant)
+          fail($sformatf("stimulus for A in scenario %0d did not evict tenant %0d", s, tenant));
+        if (pair_response[1].status != ST_INSERTED_EVICT ||
+            (one_over ? pair_record[1].tenant != U : pair_record[1].key != target_key))
+          fail($sformatf("stimulus for B in scenario %0d planned victim tenant %0d", s, pair_record[1].tenant));
+        check_quota(tenant);
+      end
+      check_quota(U);
+      check_quota(I);
+      check_quota(X);
+      check_quota(F);
     endtask
 
     // PHASE
@@ -1459,7 +1618,7 @@
     // QUOTA
     task run_quota();
       bit [143:0] keys [$];
-      watchdog_edges = 120000;
+      watchdog_edges = 400000;
       start_run();
 
       // A distinct limit in both halves of every quota word
@@ -1542,4 +1701,81 @@
       check_quota(2);
       check_quota(3);
       check_events();
+
+      // Every tenant on an empty table. The first pass takes the inserters and their empty word mates
+      // from the top two words, the second from the bottom two, which the first pass leaves empty.
+      flush_table(32'h3);
+      sync_plan();
+      tenant_pairs(0, TENANTS / 2 - 3, TENANTS - 1, TENANTS - 4);
+      tenant_pairs(TENANTS / 2 - 2, TENANTS / 2 - 1, 3, 0);
+      check_events();
+    endtask
+
+    // OVER-QUOTA STATE OF EVERY TENANT
+    // Tenant X two over its limit loses one entry to an insert in one bucket, and one over, must still
+    // lose the next to an insert in its other bucket. Before that, its word neighbour N is credited
+    // and N's limit is written, which must leave X's state alone.
+    task tenant_over_quota(int tenant, int inserter, int first_bucket, int second_bucket);
+      int neighbour;
+      bit [143:0] keys [$];
+      neighbour = tenant ^ 1;
+      set_limit(neighbour, int'(model.count[neighbour]) - 1);
+      set_limit(tenant, int'(model.count[tenant]) - 2);
+      sync_plan();
+
+      send_inserts(first_bucket, 1, inserter);
+      expect_victim(neighbour, "eviction of the word neighbour");
+      drain();
+      send_inserts(second_bucket, 1, inserter);
+      expect_victim(tenant, "eviction from a tenant two over");
+      drain();
+
+      // Neighbour's limit, then lookups and idle cycles
+      set_limit(neighbour, 16'hFFFF);
+      sync_plan();
+      send(make_request(OP_LOOKUP, inserter, plan.entry[first_bucket][WAYS - 1].key));
+      send(make_request(OP_LOOKUP, inserter, plan.entry[second_bucket][WAYS - 1].key));
+      drain();
+      wait_clk(16);
+
+      keys_of(first_bucket, tenant, keys);
+      if (keys.size() != 1 || plan.referenced[first_bucket][plan.find_way(first_bucket, keys[0])])
+        fail($sformatf("stimulus left no single unreferenced entry of tenant %0d in bucket %0d", tenant,
+                       first_bucket));
+      send_inserts(first_bucket, 1, inserter);
+      expect_victim(tenant, "eviction from a tenant one over");
+      drain();
+      check_quota(tenant);
+    endtask
+
+    // Word pair k takes buckets 2k and 2k+1, laid out as {odd, even, odd, filler...} and
+    // {even, odd, even, filler...}. Each insert reads its inserter's quota word, and the other half of
+    // that word belongs to an empty tenant of the tested tenant's parity, so a count taken from the wrong
+    // word would read zero.
+    task tenant_pairs(int first_pair, int last_pair, int inserter_for_even, int inserter_for_odd);
+      for (int t = 2 * first_pair; t <= 2 * last_pair + 1; t++)
+        if (model.limit[t] < 3)
+          set_limit(t, 16'hFFFF);
+      set_limit(inserter_for_even, 16'hFFFF);
+      set_limit(inserter_for_odd, 16'hFFFF);
+      sync_plan();
+
+      for (int k = first_pair; k <= last_pair; k++) begin
+        int even_layout [$];
+        int odd_layout [$];
+        even_layout = '{2 * k + 1, 2 * k, 2 * k + 1};
+        odd_layout = '{2 * k, 2 * k + 1, 2 * k};
+        while (even_layout.size() < WAYS) begin
+          even_layout.push_back(inserter_for_odd);
+          odd_layout.push_back(inserter_for_odd);
+        end
+        fill_bucket(2 * k, even_layout);
+        fill_bucket(2 * k + 1, odd_layout);
+      end
+      drain();
+
+      for (int k = first_pair; k <= last_pair; k++) begin
+        tenant_over_quota(2 * k, inserter_for_even, 2 * k, 2 * k + 1);
+        tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
+      end
     endtask
