@@ -114,7 +114,9 @@ Second review
      - serious
      - A 256-bit vector marks tenants exactly one over their limit, so the select edge of the crediting
        operation already knows the new over-quota bit and forwards it.
-     - ``test=same_bucket`` (back-to-back evictions of one over-quota tenant), ``test=fairness``
+     - ``test=fairness`` (40 directed cases: the tenant one and two over, both inserts in one bucket
+       or two, its entry in each way), ``test=quota`` (every tenant across a neighbour's credit and
+       limit write)
    * - R2-2
      - After an APB reset, the acknowledge of an old quota access completes a new access.
      - serious
