@@ -43,8 +43,8 @@ EQUIV_BOX_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nl
     $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64, \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/layout/placed.def
+.PHONY: equivalence
+equivalence: $(BUILD)/layout/placed.def
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	DB_FILE=$(PNR_RESULTS)/3_place.odb NETLIST_FILE=$(EQUIV_DIR)/in/net.v $(PNR_EXE) -exit flow/write_equiv_netlist.tcl
 	$(SYNTH_EXE) ref --top ct_slice -G WAYS=$(WAYS) --remove-port scan_out $(foreach lib,$(EQUIV_BOX_LIBS),--lib $(lib)) \
