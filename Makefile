@@ -9,6 +9,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tools/bench_sim.mk
 include tb/checks.mk
 
 .PHONY: ci model-test lock check-design early floorplan-check final-floorplan-check signoff own-checks clean
@@ -41,7 +42,7 @@ ci:
 	  "function=make check-design" \
 	  "place=make place" \
 	  "floorplan=make floorplan-check" \
-	  "equivalence=make eqcheck" \
+	  "equivalence=make equivalence" \
 	  "early=make early"
 
 # FULL SIGN-OFF

@@ -11,7 +11,7 @@ BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 BENCH_INCLUDES := tb/ct_slice_tb_runs.svh
 BENCH_DATA := tests/cases/basic.vec tests/cases/quota.vec tests/cases/age.vec
 
-.PHONY: bench-verilator bench-poppy
+.PHONY: bench-verilator
 
 # VERILATOR
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
@@ -39,8 +39,3 @@ bench-verilator: $(BENCH_VERILATOR) $(BENCH_DATA)
 	  grep '^FIGURE' $$log || true; \
 	done; \
 	exit $$failed
-
-# POPPY
-bench-poppy: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDES) $(BENCH_DATA)
-	tools/poppy_bench.sh $(BENCH_DIR)/poppy $(BENCH_TOP) "$(BENCH_RUNS)" $(BENCH_PERIOD_NS) -- \
-	  $(BENCH_RTL) $(BENCH_FILES) +incdir+tb

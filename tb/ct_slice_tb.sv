@@ -821,7 +821,7 @@ module ct_slice_tb;
       check_register(ADDR_STATUS);
     endtask
 
-    // FLOW HELPERS
+    // FLOW TASKS
     task wait_clk(int cycles);
       repeat (cycles) @(negedge clk);
     endtask

@@ -240,7 +240,7 @@ package ct_slice_tb_pkg;
       quota_index = other.quota_index;
     endfunction
 
-    // HELPERS
+    // SUPPORT FUNCTIONS
     function bit [7:0] bucket_of(bit [143:0] key);
       bit [7:0] bucket;
       bit [143:0] window;

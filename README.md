@@ -51,8 +51,9 @@ rebuilds everything from a clean checkout to GDS and the hand-off views (`build/
 LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order file), then runs the sign-off
 command on the whole block and the project's own checks. It takes about 15 minutes on 15 cores.
 
-Other targets: `make bench-verilator` and `make bench-poppy` (every bench run in each simulator),
-`make synth`, `make place`, `make gds`, `make handoff`, `make picture`, `make eqcheck`,
+Other targets: `make bench-verilator` and `make bench-sim` (every bench run in Verilator and in the
+team's simulator), `make synth`, `make place`, `make gds`, `make handoff`, `make picture`,
+`make equivalence`,
 `make scan-shift`, `make reset-x`, `make vt-share`.
 
 ## What the project needs
@@ -92,7 +93,7 @@ flat, so there is no timing across a hierarchy to check.
 | `tests/` | model tests; `tests/cases/` holds the generated vector files |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout flow settings and scripts, pin-order file, feed points |
-| `scripts/` | project checks and helpers |
+| `scripts/` | project checks and support scripts |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, run records, layout picture, sign-off figures |
