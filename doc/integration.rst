@@ -8,8 +8,7 @@ note.
 Views handed over
 -----------------
 
-``make handoff`` builds them under ``build/handoff/`` for the frozen design, and ``make eco-handoff``
-for the ECO.
+``make handoff`` builds them under ``build/handoff/`` from the signed-off layout.
 
 .. list-table::
    :header-rows: 1
@@ -20,11 +19,13 @@ for the ECO.
      - ``ct_slice.gds``
    * - abstract
      - ``ct_slice.lef``
-   * - timing, one per corner
-     - ``ct_slice_SS.lib``, ``ct_slice_TT.lib``, ``ct_slice_FF.lib``
+   * - placed and routed design
+     - ``ct_slice.def``
+   * - timing, slow and fast corner, each written in a session of its own
+     - ``ct_slice_slow.lib``, ``ct_slice_fast.lib``
    * - netlist
      - ``ct_slice.v``
-   * - parasitics
+   * - parasitics (ASAP7 has one set of RC rules for both corners)
      - ``ct_slice.spef``
    * - constraints, one per mode
      - ``ct_slice.func.sdc``, ``ct_slice.shift.sdc``
