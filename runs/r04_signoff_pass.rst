@@ -90,3 +90,11 @@ Figures
 The one surviving mutant (the initialisation value of one tenant's one-over bit) can be shown by no
 input sequence; the verification notes give the argument. Antenna rules do not exist in the kit, and no
 hardened block, frozen start or committed view applies, so those checks had nothing to judge.
+
+Repeat at commit 0f5ef52
+-------------------------
+
+After the make targets that named tools were renamed, ``make signoff`` ran again from a clean
+checkout of commit 0f5ef52 in 11 minutes. The layout and every figure were the same, the record check
+passed against ``runs/signoff.csv`` (18 of 18 figures), and the verdict was SIGNOFF PASS with 29 checks
+passed. The four own checks passed again.

@@ -12,7 +12,8 @@ and about 33,600 placed cells.
 ## Targets and results
 
 The block is signed off: `make signoff` from a clean checkout of commit 8a7be61 gave SIGNOFF PASS and
-passed the project's own checks (run r04). The ECO has not been made yet.
+passed the project's own checks (run r04, repeated at commit 0f5ef52 with the record check passing). The
+ECO has not been made yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
