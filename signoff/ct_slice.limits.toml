@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000
+cells = 50000                        # twice the 25,000 cells of synthesis at 10 ways
 
 [limits]
 ir_drop_pct = 3
@@ -87,3 +87,9 @@ max = 2000
 [[goal]]
 figure = "bench_hit_latency_cycles"  # FIGURE hit_latency_cycles: worst lookup hit without contention
 max = 7
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"              # 278.91 x 187.38 um: core 274.59 x 183.06 at 54%, 1.5:1, 2.16 um margin
+min = 52260
+max = 52264
