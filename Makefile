@@ -29,7 +29,7 @@ early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
 
 floorplan-check: build/layout/placed.def
-	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def
+	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def --scan build/layout/placed_scan_chains.txt
 
 final-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py build/layout/ct_slice.def

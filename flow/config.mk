@@ -55,6 +55,8 @@ export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sin
     -balance_levels -repair_clock_nets
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_CTS_TCL = flow/clock_tree.tcl
+# The macro clock pins lead the register mean by this much (implementation plan, clock tree).
+export MACRO_CLOCK_LEAD_PS = 50
 export POST_CTS_TCL = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

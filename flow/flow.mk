@@ -16,10 +16,29 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
     -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 flow_var = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
+# checksums of one stage's own inputs and is rewritten only when they differ.
+STAMP_DIR = $(BUILD)/stamps
+STAGE_place = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
+    flow/dont_use.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_layout.tcl flow/scan_stitch.tcl \
+    flow/check_constraints.tcl
+STAGE_cts = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
+STAGE_finish = flow/layer_rc.tcl flow/write_layout.tcl flow/report_timing.tcl
+STAGE_handoff = $(FUNC_SDC) constraints/ct_slice.shift.sdc flow/ct_slice.pins flow/write_views.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* has new inputs"; fi
+
 # NETLIST INTO THE FLOW
 # The stock flow is told not to remake its own synthesis, so a new netlist, constraint file or
-# hook script clears every later result.
-$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SCRIPTS)
+# placement script clears every later result.
+$(PNR_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/place.sha256
 	mkdir -p $(PNR_RESULTS)
 	rm -f $(PNR_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
@@ -56,41 +75,52 @@ $(LAYOUT_DIR)/placed.def: $(PNR_REPORTS)/constraints_synth.txt
 	    $(PNR_EXE) -exit flow/write_layout.tcl
 	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/3_place.odb REPORT_STAGE=placed \
 	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/placed_timing.txt
-	cp $(PNR_REPORTS)/scan_chains.txt $(LAYOUT_DIR)/scan_chains.txt
+	cp $(PNR_REPORTS)/scan_chains.txt $(LAYOUT_DIR)/placed_scan_chains.txt
 	mv $@.tmp $@
 
 # CLOCK TREE, ROUTING AND FINISH
+# Each stage is a file on the one before it, so the routed database is rebuilt only when the content
+# of some input changed.
 .PHONY: cts route gds
-cts: $(LAYOUT_DIR)/placed.def
-	$(FLOW) cts
+cts: $(PNR_RESULTS)/4_cts.odb
+route: $(PNR_RESULTS)/5_route.odb
+gds: $(LAYOUT_DIR)/ct_slice.gds
+
+$(PNR_RESULTS)/4_cts.odb: $(LAYOUT_DIR)/placed.def $(STAMP_DIR)/cts.sha256
+	rm -f $(PNR_RESULTS)/[4-6]_* $(LAYOUT_DIR)/ct_slice.*
+	$(FLOW) do-cts
 	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/4_cts.odb REPORT_STAGE=cts \
 	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/cts_timing.txt
 
-route: cts
-	$(FLOW) route
+$(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/4_cts.odb
+	rm -f $(PNR_RESULTS)/[5-6]_* $(LAYOUT_DIR)/ct_slice.*
+	$(FLOW) do-route
 	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/5_1_grt.odb REPORT_STAGE=global_route \
 	    $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/global_route_timing.txt
 
-# The final DEF and GDS, with timing from the extracted parasitics of the routed layout.
-gds: $(LAYOUT_DIR)/ct_slice.gds
-
-$(LAYOUT_DIR)/ct_slice.gds: route
+# The final DEF and GDS, with timing from the extracted parasitics of the routed layout. The chains
+# were stitched again after the tree, so the final chain report is the clock tree stage's.
+$(LAYOUT_DIR)/ct_slice.gds: $(PNR_RESULTS)/5_route.odb $(STAMP_DIR)/finish.sha256
+	rm -f $(PNR_RESULTS)/6_*
 	$(FLOW) finish
 	DB_FILE=$(PNR_RESULTS)/6_final.odb DEF_FILE=$(LAYOUT_DIR)/ct_slice.def NETLIST_FILE=$(LAYOUT_DIR)/ct_slice.v \
 	    $(PNR_EXE) -exit flow/write_layout.tcl
 	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/6_final.odb REPORT_STAGE=final SPEF_SLOW=$(PNR_RESULTS)/6_final.spef \
 	    SPEF_FAST=$(PNR_RESULTS)/6_final.spef $(PNR_EXE) -exit flow/report_timing.tcl > $(PNR_REPORTS)/final_timing.txt
+	cp $(PNR_REPORTS)/scan_chains_cts.txt $(LAYOUT_DIR)/scan_chains.txt
 	cp $(PNR_RESULTS)/6_final.gds $@
 
 # HAND-OFF VIEWS
 # The timing views come from constraints without the driving cells, which a timing model would
-# otherwise count into every arc.
-HANDOFF_DIR = $(BUILD)/handoff
+# otherwise count into every arc. Each corner's view is written in a session of its own.
+HANDOFF_DIR = $(BUILD)/handoff/frozen
 VIEW_ENV = DB_FILE=$(PNR_RESULTS)/6_final.odb SPEF_FILE=$(PNR_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/views.sdc
 
 .PHONY: handoff
-handoff: $(LAYOUT_DIR)/ct_slice.gds
-	mkdir -p $(HANDOFF_DIR)
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(HANDOFF_DIR)/manifest.txt: $(LAYOUT_DIR)/ct_slice.gds $(STAMP_DIR)/handoff.sha256
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(LAYOUT_DIR)/ct_slice.gds $(LAYOUT_DIR)/ct_slice.def $(HANDOFF_DIR)/
 	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/ct_slice.v
 	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/ct_slice.spef
@@ -102,6 +132,7 @@ handoff: $(LAYOUT_DIR)/ct_slice.gds
 	$(VIEW_ENV) VIEW=fast VIEW_FILE=$(HANDOFF_DIR)/ct_slice_fast.lib VIEW_LIB_FILES="$(call flow_var,FAST_LIB_FILES)" \
 	    $(PNR_EXE) -exit flow/write_views.tcl
 	rm $(HANDOFF_DIR)/views.sdc
+	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
 
 # PICTURE
 .PHONY: picture
