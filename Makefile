@@ -11,8 +11,9 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
+include eco/eco.mk
 
-.PHONY: ci model-test lock check-design early floorplan-check final-floorplan-check signoff own-checks clean
+.PHONY: ci model-test lock check-design check-design-eco early floorplan-check final-floorplan-check signoff own-checks clean
 
 # REFERENCE MODEL
 model-test:
@@ -24,6 +25,9 @@ lock:
 
 check-design:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
+
+check-design-eco: eco-source
+	$(SIGNOFF) run $(CONFIG) -D variant=eco --only lock,design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
@@ -40,6 +44,7 @@ ci:
 	  "model=make model-test" \
 	  "lock=make lock" \
 	  "function=make check-design" \
+	  "function_eco=make check-design-eco" \
 	  "place=make place" \
 	  "floorplan=make floorplan-check" \
 	  "equivalence=make equivalence" \

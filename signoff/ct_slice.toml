@@ -1,10 +1,11 @@
-include = ["signoff/ct_slice.limits.toml", "flow/ct_slice.feeds.toml"]
-design = "design.json"
+include = ["signoff/ct_slice.limits.toml", "flow/ct_slice.feeds.toml", "signoff/ct_slice.$variant.toml"]
+name = "ct_slice-$variant"
 
-[files]
-synth = "build/synth/ct_slice.v"
-def = "build/layout/ct_slice.def"
-gds = "build/layout/ct_slice.gds"
+# VARIANT
+# The frozen release runs by default and the ECO release with -D variant=eco. Each variant's own
+# file holds its design JSON and built files.
+[vars]
+variant = "frozen"
 
 # MODES
 [[mode]]
