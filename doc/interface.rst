@@ -6,6 +6,11 @@ buckets, answers lookup, insert, update and age requests from the parser, and se
 and aged-out entries to the slow path. This note gives everything that is seen at the ports and
 registers. The reference model (``model/ct_model.py``) follows it, and the testbench checks against it.
 
+The slice has two releases. The frozen release is the design as first signed off, and the ECO release
+is the same layout with one change made as an ECO. They differ only in how an INSERT from a tenant
+exactly at its limit is answered (see Quota rule of each release). The model follows the ECO release
+when its ECO setting is on.
+
 Ports
 -----
 
@@ -183,8 +188,9 @@ Each tenant ``t`` has a 16-bit count of the valid entries that it owns and a 16-
 *over quota* when count > limit, and *at its limit* when count = limit. After reset every limit is
 0xFFFF and every count is 0. Software sets limits over APB (see Registers). Inserting a new entry
 charges the inserting tenant (count + 1), and removing or evicting an entry credits its tenant
-(count - 1), both in the same operation. Since an insert is rejected at count >= limit, a charge never
-makes a tenant over quota; a tenant becomes over quota only when its limit is lowered below its count.
+(count - 1), both in the same operation. In both releases an insert charges its tenant only while the
+count is below the limit. A charge therefore never makes a tenant over quota, and a tenant becomes over
+quota only when its limit is lowered below its count.
 
 LOOKUP
 ~~~~~~
@@ -197,8 +203,9 @@ carries the request's key, tenant, ``req_opcode[5:2]`` and action.
 INSERT
 ~~~~~~
 
-1. Quota. If the inserting tenant's count >= its limit, the response is REJECT_QUOTA and nothing
-   changes, even when the key is present.
+1. Quota. If the inserting tenant's count is over its limit, the response is REJECT_QUOTA and nothing
+   changes, even when the key is present. A tenant exactly at its limit is answered by the rule of the
+   release (see Quota rule of each release). Below the limit the steps that follow apply.
 2. Present key. If the key is present, the entry is updated as by UPDATE and the response is UPDATED.
    A present key never takes a victim, and the count does not change.
 3. Free way. Otherwise the new entry goes into the lowest way that is not valid. The tenant is charged
@@ -223,6 +230,41 @@ change. A new entry has TCP state ``req_opcode[5:2]``, action ``req_action``, ti
 
 The over-quota state of a tenant that a victim credits changes at once: the next operation already sees
 it (second review, case R2-1).
+
+Quota rule of each release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An INSERT compares its tenant's count with the tenant's limit as every earlier operation and quota
+access left them, including a charge or credit by the operation in the slot just before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inserting tenant
+     - Frozen release
+     - ECO release
+   * - count < limit
+     - steps 2 to 6
+     - steps 2 to 6
+   * - count = limit, key present
+     - REJECT_QUOTA, nothing changes
+     - UPDATED, the entry is updated as by UPDATE, the count does not change
+   * - count = limit, key absent, the bucket holds an entry of the tenant
+     - REJECT_QUOTA, nothing changes
+     - INSERTED_EVICT, the tenant's own oldest entry is the victim, the count does not change
+   * - count = limit, key absent, the bucket holds no entry of the tenant
+     - REJECT_QUOTA, nothing changes
+     - REJECT_QUOTA, nothing changes
+   * - count > limit
+     - REJECT_QUOTA, nothing changes
+     - REJECT_QUOTA, nothing changes
+
+In the ECO release an insert at the limit never takes a free way or a CLOCK victim, because either would
+charge the tenant past its limit. A bucket that is not full, or that holds entries of over-quota tenants,
+therefore still gives up the tenant's own oldest entry. That entry is chosen as in step 5, by the
+earliest timeout epoch with ties to the lowest way. It goes to the slow path with reason EVICTED, the new
+entry takes its way as for any victim, and the CLOCK hand and the other reference bits do not change.
+A present key is updated even when its entry belongs to another tenant, as in step 2.
 
 UPDATE
 ~~~~~~
@@ -273,7 +315,7 @@ Response codes
      - UPDATE, key absent
    * - 6
      - REJECT_QUOTA
-     - INSERT from a tenant at or over its limit
+     - INSERT refused by its tenant's quota (see Quota rule of each release)
    * - 7
      - REJECT_FULL
      - INSERT into a full bucket with no victim
