@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each
-working concrete cases through it. A second reading of the plan later added four cases (R2-1 to R2-4).
+working concrete cases through it. A second reading of the plan later added four cases (R2-1 to R2-4),
+and the ECO was worked through the same way (E-1 to E-11).
 Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the
 test or run that covers it. Bench runs are named by their plusargs.
 
@@ -136,3 +137,113 @@ Second review
      - Every expired entry must be handled within 32,767 epochs of its expiry, with up to WAYS AGE
        operations per bucket; AGE answers AGE_NONE when nothing has expired.
      - ``test=age``
+
+ECO review
+----------
+
+The ECO changes one rule: an insert from a tenant exactly at its limit evicts that tenant's own oldest
+entry, or updates a present key, instead of being rejected (interface note, Quota rule of each
+release). We worked the rule through the frozen pipeline case by case, as the first review did, with
+every charge, credit, limit write and over-quota bit that reaches the quota decision from a neighbouring
+slot. The counts reach the select edge as follows:
+
+- A charge by the operation one slot ahead is written after our quota read and is forwarded into the
+  read count.
+- A credit by the operation two slots ahead is written at the edge of our read and is forwarded too.
+- A credit by the operation one slot ahead is written at our select edge, too late for the decision, so
+  the select unit decides on the read count less one (``quota_credited``).
+- A limit write lands between two requests, after the request ahead of it has written and before the
+  request behind it reads, so no limit is ever in flight.
+
+ECO bench runs are named as in the bench list. The at-limit decision and the two closed branches are
+in ``ct_select`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A tenant one over its limit loses an entry to the CLOCK victim of the insert in the slot just
+       before (or to an AGE there), so it is at its limit when its own insert selects. The credit lands
+       after that select edge, so a compare of the read count with the limit sees it one over and
+       rejects the insert.
+     - serious
+     - Decide "at the limit" as count = limit + 1 on the read value when ``quota_credited`` is set, the
+       same correction that the frozen decision makes for count >= limit. A credited count is at least
+       1, so the wrap of limit + 1 at 0xFFFF never matches.
+     - ``test=eco_forwarding`` (credit in the slot before). A patch without the correction passed all
+       twelve frozen runs with a scoreboard changed to the ECO rule, so this run is its only cover.
+   * - E-2
+     - The same credit two slots ahead, or a charge one slot ahead that brings the tenant to its limit,
+       is missed by the quota read.
+     - no fault
+     - No change. The quota unit already forwards both into the read count, as it does for the frozen
+       decision.
+     - ``test=eco_forwarding`` (credit two slots before, charge in the slot before)
+   * - E-3
+     - A quota access in the slot before the insert sets the tenant's limit to its count, or moves it
+       off the count.
+     - no fault
+     - No change. The access reads and writes the file between two requests, so the insert reads either
+       the old or the new limit, and both outcomes follow the rule.
+     - ``test=eco_forwarding`` (limit write before the insert)
+   * - E-4
+     - An at-limit insert into a bucket that is not full takes the free way and charges the tenant to
+       one over its limit. No recompute follows a charge, so its over-quota bit stays clear while its
+       count is over, and its entries are never CLOCK victims.
+     - serious
+     - The free-way branch is closed at the limit, and the insert evicts the tenant's own oldest entry.
+     - ``test=eco_at_limit`` (bucket not full)
+   * - E-5
+     - An at-limit insert into a full bucket that holds over-quota entries of other tenants takes the
+       CLOCK victim. That charges the inserter past its limit as in E-4, and the sweep clears reference
+       bits and moves the hand.
+     - serious
+     - The CLOCK branch is closed at the limit. The own oldest entry is taken, and the hand and
+       reference bits stay as they were.
+     - ``test=eco_at_limit`` (over-quota entries of other tenants)
+   * - E-6
+     - A present key inserted at the limit is written into the own oldest way and held twice (DR-5).
+     - serious
+     - The key compare comes before the at-limit victim, so a present key is updated in place with the
+       count unchanged.
+     - ``test=eco_at_limit`` (present key), scoreboard check that no key is held twice
+   * - E-7
+     - An at-limit insert into a full bucket with no entry of its tenant falls through to REJECT_FULL.
+     - minor
+     - A last branch answers REJECT_QUOTA for a tenant at its limit with nothing of its own to evict.
+     - ``test=eco_at_limit`` (no own entry)
+   * - E-8
+     - Two at-limit inserts of one tenant to one bucket in consecutive slots. The second reads the
+       bucket before the first has written, so the way just filled still shows the evicted entry, the
+       oldest, and would be taken again.
+     - no fault
+     - No change. The written way's tenant and epoch are forwarded (DR-1), and the first insert charges
+       nothing, so the second still sees the count at the limit.
+     - ``test=eco_back_to_back`` (one bucket)
+   * - E-9
+     - The same two inserts to two buckets.
+     - no fault
+     - No change. Only the count passes between them, and it does not move.
+     - ``test=eco_back_to_back`` (two buckets)
+   * - E-10
+     - A tenant over its limit by two loses one entry in the slot before its insert and is still over.
+     - no fault
+     - No change. With the credit the insert is rejected for count > limit + 1 on the read value.
+     - ``test=eco_at_limit`` (count over the limit), ``test=eco_forwarding``
+   * - E-11
+     - The over-quota and one-over vectors of R2-1 assume that no charge reaches a tenant at its limit.
+     - no fault
+     - No change and no new register. An at-limit eviction charges and credits nobody, so the vectors
+       stay true without a recompute.
+     - ``test=fairness``, ``test=quota`` (over-quota state across credits and limit writes)
+
+The patch adds an equality compare on the edge-3 quota registers and two gates on the branch
+conditions, and keeps every register and its name. A synthesis of the patched RTL gave 25,297 cells
+against 25,239 for the frozen RTL, with the same 5,779 registers. The placed and routed timing of the
+select paths after the ECO has not been read yet.
