@@ -214,7 +214,8 @@ in ``ct_select`` alone.
        count unchanged.
      - ``test=eco_at_limit`` (present key), scoreboard check that no key is held twice
    * - E-7
-     - An at-limit insert into a full bucket with no entry of its tenant falls through to REJECT_FULL.
+     - An at-limit insert into a bucket with no entry of its tenant passes the closed branches and
+       falls through to REJECT_FULL.
      - minor
      - A last branch answers REJECT_QUOTA for a tenant at its limit with nothing of its own to evict.
      - ``test=eco_at_limit`` (no own entry)
