@@ -66,5 +66,15 @@ signoff: gds handoff
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
 
+# README PICTURE
+.PHONY: readme-picture
+readme-picture: $(LAYOUT_DIR)/ct_slice_plan.png
+
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(LAYOUT_DIR)/ct_slice_plan.png: $(LAYOUT_DIR)/ct_slice.def scripts/layout_plan_picture.py
+	$(PICTURE_PYTHON) scripts/layout_plan_picture.py --def $< --out $@ \
+	    --lef "$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)"
+
 clean:
 	rm -rf build/*
