@@ -32,6 +32,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	    END { printf "SLVT %d of %d cells (%.1f%%)\n", slvt, cells, 100 * slvt / cells }' \
 	    | tee -a $(SYNTH_DIR)/synth_summary.txt
 
+# ECO SYNTHESIS
+# The patched RTL of the ECO copy, with the same script and settings as the frozen netlist.
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/ct_slice.v
+ECO_RTL_FILES = $(ECO_SRC)/rtl/ct_pkg.sv $(addprefix $(ECO_SRC)/,$(filter-out rtl/ct_pkg.sv,$(RTL_FILES)))
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_EXE) tools/synth.tcl $(ECO_SYNTH_DIR) $(WAYS) $(FUNC_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
 # EQUIVALENCE
 # The placed, stitched netlist against the RTL, with scan_en held low and the scan outputs taken off
 # both sides. The checker refuses inputs in its own folder and paths through links, so the job runs
