@@ -6,12 +6,13 @@ SIGNOFF ?= signoff
 CONFIG := signoff/ct_slice.toml
 SIGNOFF_FLAGS ?=
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco_layout.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
-include eco/eco.mk
 
 .PHONY: ci model-test lock check-design check-design-eco early floorplan-check final-floorplan-check signoff own-checks clean
 

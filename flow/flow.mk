@@ -18,9 +18,10 @@ flow_var = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 
 # CONTENT STAMPS
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds the
-# checksums of one stage's own inputs and is rewritten only when they differ.
+# checksums of one stage's own inputs and is rewritten only when they differ. Built inputs, such as
+# the netlist, are prerequisites of their own.
 STAMP_DIR = $(BUILD)/stamps
-STAGE_place = $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
+STAGE_place = $(FUNC_SDC) flow/config.mk flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
     flow/dont_use.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_layout.tcl flow/scan_stitch.tcl \
     flow/check_constraints.tcl
 STAGE_cts = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
@@ -38,7 +39,7 @@ $(STAMP_DIR)/%.sha256: FORCE
 # NETLIST INTO THE FLOW
 # The stock flow is told not to remake its own synthesis, so a new netlist, constraint file or
 # placement script clears every later result.
-$(PNR_RESULTS)/1_2_yosys.v: $(STAMP_DIR)/place.sha256
+$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(STAMP_DIR)/place.sha256
 	mkdir -p $(PNR_RESULTS)
 	rm -f $(PNR_RESULTS)/[1-6]_*
 	cp $(SYNTH_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
@@ -113,26 +114,33 @@ $(LAYOUT_DIR)/ct_slice.gds: $(PNR_RESULTS)/5_route.odb $(STAMP_DIR)/finish.sha25
 # HAND-OFF VIEWS
 # The timing views come from constraints without the driving cells, which a timing model would
 # otherwise count into every arc. Each corner's view is written in a session of its own.
+# Arguments: hand-off folder, flow results folder, layout folder.
+define write_handoff
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(3)/ct_slice.gds $(3)/ct_slice.def $(1)/
+	cp $(2)/6_final.v $(1)/ct_slice.v
+	cp $(2)/6_final.spef $(1)/ct_slice.spef
+	cp constraints/ct_slice.func.sdc constraints/ct_slice.shift.sdc flow/ct_slice.pins $(1)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/views.sdc
+	DB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef VIEW_SDC=$(1)/views.sdc VIEW=lef \
+	    VIEW_FILE=$(1)/ct_slice.lef $(PNR_EXE) -exit flow/write_views.tcl
+	DB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef VIEW_SDC=$(1)/views.sdc VIEW=slow \
+	    VIEW_FILE=$(1)/ct_slice_slow.lib VIEW_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \
+	    $(PNR_EXE) -exit flow/write_views.tcl
+	DB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef VIEW_SDC=$(1)/views.sdc VIEW=fast \
+	    VIEW_FILE=$(1)/ct_slice_fast.lib VIEW_LIB_FILES="$(call flow_var,FAST_LIB_FILES)" \
+	    $(PNR_EXE) -exit flow/write_views.tcl
+	rm $(1)/views.sdc
+	cd $(1) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+endef
+
 HANDOFF_DIR = $(BUILD)/handoff/frozen
-VIEW_ENV = DB_FILE=$(PNR_RESULTS)/6_final.odb SPEF_FILE=$(PNR_RESULTS)/6_final.spef VIEW_SDC=$(HANDOFF_DIR)/views.sdc
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.txt
 
 $(HANDOFF_DIR)/manifest.txt: $(LAYOUT_DIR)/ct_slice.gds $(STAMP_DIR)/handoff.sha256
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(LAYOUT_DIR)/ct_slice.gds $(LAYOUT_DIR)/ct_slice.def $(HANDOFF_DIR)/
-	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/ct_slice.v
-	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/ct_slice.spef
-	cp constraints/ct_slice.func.sdc constraints/ct_slice.shift.sdc flow/ct_slice.pins $(HANDOFF_DIR)/
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/views.sdc
-	$(VIEW_ENV) VIEW=lef VIEW_FILE=$(HANDOFF_DIR)/ct_slice.lef $(PNR_EXE) -exit flow/write_views.tcl
-	$(VIEW_ENV) VIEW=slow VIEW_FILE=$(HANDOFF_DIR)/ct_slice_slow.lib VIEW_LIB_FILES="$(call flow_var,SLOW_LIB_FILES)" \
-	    $(PNR_EXE) -exit flow/write_views.tcl
-	$(VIEW_ENV) VIEW=fast VIEW_FILE=$(HANDOFF_DIR)/ct_slice_fast.lib VIEW_LIB_FILES="$(call flow_var,FAST_LIB_FILES)" \
-	    $(PNR_EXE) -exit flow/write_views.tcl
-	rm $(HANDOFF_DIR)/views.sdc
-	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
+	$(call write_handoff,$(HANDOFF_DIR),$(PNR_RESULTS),$(LAYOUT_DIR))
 
 # PICTURE
 .PHONY: picture
