@@ -73,9 +73,15 @@ Ways
 ~~~~
 
 The requirements plan 8 ways and let the first synthesis set ``WAYS`` between 6 and 10, whichever comes
-nearest to the planned 50,000 cells. The first synthesis (run record ``runs/r01_first_synthesis.rst``)
+nearest to the planned cell count. The first synthesis (run record ``runs/r01_first_synthesis.rst``)
 gave 22,423 cells at 6 ways, 25,109 at 8 and 28,640 at 10, so the block has 10 ways and 2 x 10 + 2 = 22
 macros. Capacity grows with the ways and throughput does not.
+
+That synthesis also corrected the planned size. A way costs about 1,800 cells and the shared logic
+about 11,000, far less than the 50,000 cells first estimated, and no way count comes near that figure.
+The frozen RTL synthesizes to about 25,000 cells at 10 ways, and scan, the clock tree and repair bring
+the placed block to about 34,000. The cell ceiling of the limits is twice the synthesized figure. We add
+nothing to approach the old estimate and cut nothing to move away from it.
 
 Macro area at 10 ways:
 
@@ -190,6 +196,73 @@ is an estimate.
      - about 400 ps, so the slow-path queue stands at its pins
    * - AGE renew and UPDATE write-back, channel register through select to the 256x64 (DR-13)
      - about 550 ps estimated, read in the placed timing report
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at y = 43.0 um, in the south band, and ``pclk`` beside it at 43.5 um.
+The register tree is built by the tree builder from BUFx12 cells on M5 and above, with sinks clustered
+at the leaves and the branches behind clock gates balanced against the ungated ones. Its root stands at
+the port and its first branch point in the band below the CLOCK column, next to the select logic, which
+holds the most registers. From there the branches run east and west along the band and north up the pin
+channels and the CLOCK column. The leaves of the ungated tree reach the channels at about 195 ps (SS)
+and the registers, most of them behind a clock gate, at a mean of about 285 ps.
+
+- **Clock gates.** The 359 ICG cells (way capture, hand groups, quota vectors and the gates that
+  synthesis infers) are moved to the centre of the registers they clock before the tree is built.
+  Placement leaves a way's capture gate beside its enable logic in the band, up to 100 um from the
+  channel whose registers it clocks, and the gated branch would then carry the clock back across the
+  band. With the gate in the channel, the ungated tree brings the clock to the channel and the gated
+  branch stays local.
+- **APB tree.** ``pclk`` clocks 81 flops in the south-west corner, behind the APB capture gate and the
+  reset synchronizers. Its tree has four levels and about 120 ps of latency. Its crossings to ``clk``
+  are bounded by the constraints, so its latency need not match the core tree.
+- **Scan order.** Chains are stitched by location after global placement, before the tree exists, so
+  neighbours in a chain often hang on different leaf buffers. The QN to SI hop has almost no delay, and
+  at FF the skew between two leaves takes all of its hold margin. After the tree is built each chain
+  keeps its flops and its band and is stitched again leaf by leaf, so that most hops stay inside one
+  leaf cluster. The chain report of the clock tree stage is the final one.
+- **Macro clock pins.** The 22 macros are clocked ahead of the registers by a lead L. Each macro clock
+  pin gets a buffer of its own, fed from the net of the ungated tree, within 80 um of the pin, that
+  brings the pin nearest to the register mean less L. A pin for which no such net comes nearer than its
+  own leaf stays on the leaf.
+
+The lead is set from the paths on both sides of the macros. An earlier macro clock gives every path
+out of a macro L more setup slack and L less hold slack, and every path into a macro L less setup slack
+and L more hold slack. On the frozen placement with the stock tree (run r05, clock tree stage, before
+repair) these paths stood as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - quota file read data to the over-quota flags
+     - +16.5
+     - +173.5
+   * - 256x64 read data to the AGE key registers
+     - +86.6
+     - +169.7
+   * - 256x128 read data to the key compare
+     - +284.3
+     - +176.8
+   * - write data into the quota file
+     - +134.6
+     - -3.6
+   * - write data into the 256x64, with the AGE renew write-back (DR-13)
+     - +149.5
+     - +10.7 (address)
+   * - hash register to the 256x128 address
+     - +197.6
+     - +7.6 (write data)
+
+The flow repairs hold to a 10 ps margin, and a macro pin that leaves its register leaf loses about
+10 ps of common clock path (5% of the unshared latency at each end). The inputs therefore need L of at
+least 25 ps. The quota file limits the other end: its read and write paths share one clock, and they
+balance at L = (134.6 - 16.5) / 2 = 59 ps. Read data hold allows far more. We schedule L = 50 ps
+(``MACRO_CLOCK_LEAD_PS`` in the flow settings). How far each pin reaches that lead is recorded in the
+run record.
 
 Power and IR drop
 -----------------

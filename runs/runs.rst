@@ -1,9 +1,12 @@
 Runs
 ====
 
-One row per run that decided something. Timing is at the slow corner in the functional mode, in ps;
-hold at the fast corner. A dash means the stage did not produce that figure. ``signoff.csv`` holds the figures of the last
-recorded sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
+One row per run that decided something, failed ones too. Setup is at the slow corner and hold at the
+fast corner, in the functional mode, from the sign-off command where a run reached it and from the
+flow's own estimate (marked) where it did not. Overflow is the share of the die above the global
+router's capacity. Cell area is the standard cells' area without macros, fill and taps, and cells are
+the placed cells (synthesized cells for r01). ``signoff.csv`` holds the figures of the last recorded
+sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
 
 .. list-table::
    :header-rows: 1
@@ -11,36 +14,40 @@ recorded sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
    * - Run
      - Commit
      - Stage reached
-     - WNS
-     - TNS
-     - Hold WNS
-     - Overflow
-     - DRC
-     - Cell area (um2)
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow (share of die)
+     - DRC markers
+     - Standard-cell area (um2)
+     - Cells
      - Record
    * - r01
      - 7c23937
      - synthesis
-     - met (estimate)
+     - met (synthesis estimate)
      - 0
      - -
      - -
      - -
-     - 3,053 at 10 ways
+     - 3,053
+     - 28,640
      - ``r01_first_synthesis.rst``
    * - r02
      - 3c00b5b
-     - GDS, full sign-off
-     - +71.0 (sign-off)
+     - GDS, full sign-off (mutants and record failed)
+     - +71.0
      - 0
-     - +5.7 (sign-off)
-     - 0.4% of die (global route)
+     - +5.7
+     - 0.4%
      - 0
-     - 5,142 cells, 54.1% utilization
+     - 5,142
+     - 33,558
      - ``r02_first_full_pass.rst``
    * - r03
      - bca3979
      - placement at 6, 8 and 10 ways
+     - -
      - -
      - -
      - -
@@ -54,7 +61,96 @@ recorded sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - +71.0
      - 0
      - +5.7
-     - 0.4% of die (global route)
+     - 0.4%
      - 0
-     - 5,142 cells, 54.1% utilization
+     - 5,142
+     - 33,558
      - ``r04_signoff_pass.rst``
+   * - r05a
+     - 78dd834 (trial)
+     - clock tree, macro pins on own buffers anywhere in the tree
+     - +63.0 (estimate)
+     - 0
+     - -2.6 (estimate)
+     - -
+     - -
+     - -
+     - 30,143
+     - ``r05_clock_structure.rst``
+   * - r05b
+     - 78dd834 (trial)
+     - clock tree, macro pins moved up their branch
+     - +43.1 (estimate)
+     - 0
+     - +6.7 (estimate)
+     - -
+     - -
+     - -
+     - 30,133
+     - ``r05_clock_structure.rst``
+   * - r05c
+     - 78dd834 (trial)
+     - clock tree, macro latency built as skew (failed)
+     - +63.3 (estimate)
+     - 0
+     - +9.0 (estimate)
+     - -
+     - -
+     - -
+     - 30,138
+     - ``r05_clock_structure.rst``
+   * - r05d
+     - 78dd834 (trial)
+     - clock tree, macro branch from the channel mouths (failed)
+     - +3.2 (estimate)
+     - 0
+     - +10.1 (estimate)
+     - -
+     - -
+     - -
+     - 33,734
+     - ``r05_clock_structure.rst``
+   * - r05e
+     - 78dd834 (trial)
+     - clock tree, trunk repeaters every 50 um (failed)
+     - +21.8 (estimate)
+     - 0
+     - +9.0 (estimate)
+     - -
+     - -
+     - -
+     - 30,443
+     - ``r05_clock_structure.rst``
+   * - r05f
+     - 78dd834 (trial)
+     - clock tree, macro pins straight on early nets (failed)
+     - +5.9 (estimate)
+     - 0
+     - +8.9 (estimate)
+     - -
+     - -
+     - -
+     - 33,140
+     - ``r05_clock_structure.rst``
+   * - r05g
+     - 78dd834 (trial)
+     - clock tree, own buffer per macro pin from a near early net
+     - +56.0 (estimate)
+     - 0
+     - +10.1 (estimate)
+     - -
+     - -
+     - -
+     - 29,486
+     - ``r05_clock_structure.rst``
+   * - r05
+     - 78dd834
+     - GDS, full sign-off with r05g (record failed, as the figures moved)
+     - +80.5
+     - 0
+     - +7.6
+     - 0.5%
+     - 0
+     - 4,844
+     - 30,321
+     - ``r05_clock_structure.rst``
