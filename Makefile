@@ -14,7 +14,7 @@ include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco early floorplan-check final-floorplan-check signoff own-checks clean
+.PHONY: ci model-test lock check-design check-design-eco early floorplan-check final-floorplan-check signoff own-checks own-checks-eco clean
 
 # REFERENCE MODEL
 model-test:
@@ -37,7 +37,7 @@ floorplan-check: build/layout/placed.def
 	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def --scan build/layout/placed_scan_chains.txt
 
 final-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py build/layout/ct_slice.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -61,10 +61,19 @@ own-checks:
 	  "vt_share=make vt-share" \
 	  "floorplan=make final-floorplan-check"
 
-signoff: gds handoff
+# The ECO version's own checks run on its final netlist, with its RTL for the reset check.
+own-checks-eco:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+	    RTL_FILES="$(ECO_RTL_FILES)"
+
+signoff: gds eco-layout handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
+	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	echo "own checks, ECO version"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	exit $$failed
 
 # README PICTURE

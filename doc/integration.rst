@@ -8,7 +8,11 @@ note.
 Views handed over
 -----------------
 
-``make handoff`` builds them under ``build/handoff/`` from the signed-off layout.
+``make handoff`` builds one set for each release from its final layout: the frozen release under
+``build/handoff/frozen/`` and the ECO release under ``build/handoff/eco/``. Both sets have the same
+file names, and ``manifest.txt`` in each gives the checksum of every file. The ECO changed no port, pin
+or macro, so the LEF abstracts agree in outline and pins, and the pin-order file is the same file in
+both. The chip should take the ECO release, whose quota rule the interface note gives.
 
 .. list-table::
    :header-rows: 1

@@ -5,8 +5,9 @@ BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/ct_pkg.sv $(filter-out rtl/ct_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CHECKS_DIR = $(BUILD)/checks
-FINAL_NETLIST = $(BUILD)/layout/ct_slice.v
+CHECK_LAYOUT ?= $(BUILD)/layout
+CHECKS_DIR ?= $(BUILD)/checks
+FINAL_NETLIST = $(CHECK_LAYOUT)/ct_slice.v
 SIM_NETLIST = $(CHECKS_DIR)/ct_slice_sim.v
 
 # Kit models, read where they lie
@@ -24,7 +25,7 @@ SCAN_SEED ?= 1
 
 scan-shift:
 	$(PYTHON) scripts/sim_netlist.py $(FINAL_NETLIST) $(SIM_NETLIST)
-	$(PYTHON) scripts/scan_shift.py $(BUILD)/layout/scan_chains.txt $(FINAL_NETLIST) $(CHECKS_DIR)/scan
+	$(PYTHON) scripts/scan_shift.py $(CHECK_LAYOUT)/scan_chains.txt $(FINAL_NETLIST) $(CHECKS_DIR)/scan
 	tools/scan_shift.sh $(CHECKS_DIR)/scan $(SCAN_SEED) -- $(NETLIST_SIM_FILES) tb/scan_shift_tb.sv
 
 # RESET FROM UNKNOWN STATE
@@ -39,4 +40,4 @@ reset-x:
 
 # VT SHARE
 vt-share:
-	$(PYTHON) scripts/check_vt.py $(BUILD)/layout/ct_slice.def
+	$(PYTHON) scripts/check_vt.py $(CHECK_LAYOUT)/ct_slice.def
