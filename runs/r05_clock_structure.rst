@@ -98,6 +98,18 @@ its repair (``4_cts.odb``).
      - +10.1
      - 1,019
      - kept
+   * - r05h
+     - one BUFx12 trunk per 20 um of x, fed from the nearest of eight early nets
+     - +15.2
+     - -6.4
+     - 1,793
+     - failed: pairs split, arrivals 197 to 318 ps
+   * - r05i
+     - one BUFx12 trunk per pin channel and the CLOCK column, twenty nets timed
+     - +13.6
+     - +10.1
+     - 1,646
+     - failed: every channel ended at 290 to 331 ps, later than the register mean
    * - (r05g at 120 um)
      - as r05g, six picks within 120 um
      - +54.1
@@ -111,8 +123,9 @@ clock 38 to 47 ps; info rams of ways 6 and 7 and the quota file's read clock 24 
 ways 2, 3 and 8 and the status macro 8 to 13 ps; the other nine pins -8 to +3 ps, on their leaves. The
 tree reaches the channels late (about 195 ps at the gate inputs), and the key-ram clock pins stand at the
 far north end of their columns, so no net of the ungated tree near those pins arrives 50 ps early. A
-dedicated macro trunk up the channels would be the next step; we did not build one, because the hold
-margin at the macro inputs is already 30 ps or more (below).
+trunk buffer per channel (r05h, r05i) evened the pins of a channel but brought none of them to the
+target, and it cost setup and hold buffers. We did not try further, because the hold margin at the
+macro inputs is already 30 ps or more (below), and kept r05g.
 
 Routed and signed off
 ---------------------

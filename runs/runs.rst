@@ -143,6 +143,28 @@ sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - -
      - 29,486
      - ``r05_clock_structure.rst``
+   * - r05h
+     - 78dd834 (trial)
+     - clock tree, macro trunk per 20 um of x (failed)
+     - +15.2 (estimate)
+     - 0
+     - -6.4 (estimate)
+     - -
+     - -
+     - -
+     - 30,372
+     - ``r05_clock_structure.rst``
+   * - r05i
+     - 78dd834 (trial)
+     - clock tree, macro trunk per pin channel (failed)
+     - +13.6 (estimate)
+     - 0
+     - +10.1 (estimate)
+     - -
+     - -
+     - -
+     - 30,073
+     - ``r05_clock_structure.rst``
    * - r05
      - 78dd834
      - GDS, full sign-off with r05g (record failed, as the figures moved)
