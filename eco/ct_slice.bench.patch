@@ -311,7 +311,7 @@
        drain();
        check_quota(4);
  
-@@ -1779,3 +1780,589 @@
+@@ -1779,3 +1780,598 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask
@@ -554,6 +554,13 @@
 +      check_quota(F);
 +      check_quota(U);
 +      check_quota(Z);
++      check_events();
++
++      // Every event counter cleared with the stream idle, then counting again
++      for (int i = 0; i < EVENT_COUNTERS; i++)
++        write_register(ADDR_LOOKUP_EVENTS + 4 * i, 32'hFFFF_FFFF);
++      check_events();
++      eco_single(new_insert(Z, 12), ST_REJECT_QUOTA, -1, "insert after the counters were cleared");
 +      check_events();
 +    endtask
 +
@@ -899,5 +906,7 @@
 +      check_quota(O);
 +      check_quota(U);
 +      check_quota(F);
++      check_events();
++
 +      check_events();
 +    endtask
