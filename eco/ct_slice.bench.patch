@@ -294,7 +294,50 @@
        set_limit(40, 3);
        sync_plan();
        send_inserts(60, 3, 40);
-@@ -1653,14 +1654,14 @@
+@@ -1271,6 +1272,42 @@
+       for (int t = 50; t < 63; t++)
+         check_quota(t);
+       check_events();
++
++      // An AGE that removes one entry leaves the reference bits of the others. Over-quota tenant 64
++      // holds ways 1, 3 and 5 of bucket 112. A sweep takes way 1 and clears the other two bits, a
++      // lookup sets way 3's again, and after way 0 is aged out and refilled the next sweep must pass
++      // way 3 and take way 5.
++      begin
++        bit [143:0] way5_key;
++        write_register(ADDR_TIMEOUT, 32'h8);
++        write_register(ADDR_EPOCH, 32'h700);
++        sync_plan();
++        send_inserts(112, 1, 67);
++        drain();
++        write_register(ADDR_TIMEOUT, 32'h100);
++        sync_plan();
++        for (int w = 1; w < WAYS; w++)
++          send_inserts(112, 1, (w == 1 || w == 3 || w == 5) ? 64 : 65);
++        drain();
++        over_limit(64, model.count[64]);
++        way5_key = plan.entry[112][5].key;
++        send_inserts(112, 1, 66);
++        expect_victim(64, "sweep that clears the reference bits");
++        send(make_request(OP_LOOKUP, 66, plan.entry[112][3].key));
++        drain();
++        write_register(ADDR_EPOCH, 32'h710);
++        sync_plan();
++        send(age_request(112));
++        expect_planned(ST_AGED, "AGE that removes way 0");
++        send_inserts(112, 1, 65);
++        expect_planned(ST_INSERTED, "insert into the way that the AGE freed");
++        send_inserts(112, 1, 66);
++        if (planned_record.key != way5_key)
++          fail("stimulus for the sweep after an AGE did not plan way 5 as the victim");
++        drain();
++        check_quota(64);
++        check_quota(67);
++      end
+     endtask
+ 
+     // BACKPRESSURE
+@@ -1653,14 +1690,14 @@
        check_quota(2);
        check_quota(3);
  
@@ -311,7 +354,7 @@
        drain();
        check_quota(4);
  
-@@ -1779,3 +1780,598 @@
+@@ -1779,3 +1816,613 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask
@@ -359,13 +402,22 @@
 +                       status_name(status), victim_tenant));
 +    endfunction
 +
-+    // Every key that the slots inserted, evicted or aged, looked up afterwards
++    // Every key that the slots inserted, evicted or aged, looked up afterwards. A rejected insert
++    // must leave its bucket alone, so every key held there is looked up as well.
 +    task look_up_slots();
 +      foreach (slot_requests[i]) begin
 +        if (slot_requests[i].opcode[1:0] == OP_INSERT)
 +          send(make_request(OP_LOOKUP, slot_requests[i].tenant, slot_requests[i].key));
 +        if (slot_has_records[i] && slot_records[i].reason != REASON_MISS)
 +          send(make_request(OP_LOOKUP, slot_requests[i].tenant, slot_records[i].key));
++        if (slot_requests[i].opcode[1:0] == OP_INSERT &&
++            (slot_responses[i].status == ST_REJECT_QUOTA || slot_responses[i].status == ST_REJECT_FULL)) begin
++          int bucket;
++          bucket = plan.bucket_of(slot_requests[i].key);
++          for (int w = 0; w < WAYS; w++)
++            if (plan.valid[bucket][w])
++              send(make_request(OP_LOOKUP, slot_requests[i].tenant, plan.entry[bucket][w].key));
++        end
 +      end
 +      drain();
 +    endtask
@@ -462,8 +514,9 @@
 +      fill_bucket(15, '{O, T, O, T, F});
 +      fill_bucket(16, '{F, T, T, F, T});
 +      fill_bucket(18, '{F, O, O, F, T, T, T, F, O, F});
++      fill_bucket(8, '{T, T, T, T, T, T, T, T, T, T});
 +      drain();
-+      spread_ages('{10, 11, 14, 15, 18}, T);
++      spread_ages('{8, 10, 11, 14, 15, 18}, T);
 +
 +      // O over quota. A sweep in 14 and 18 clears O's reference bits and leaves each hand at way 2,
 +      // and a lookup sets way 2's bit again in 14 only.
@@ -493,6 +546,10 @@
 +      eco_single(new_insert(T, 10), ST_INSERTED_EVICT, T, "second at-limit insert beside free ways");
 +      eco_single(new_insert(T, 11), ST_INSERTED_EVICT, T, "at-limit insert into a full bucket");
 +      eco_single(new_insert(T, 16), ST_INSERTED_EVICT, T, "at-limit insert among equal ages");
++
++      // A bucket of T alone: each way in turn is the oldest and is compared with all the others
++      for (int i = 0; i < WAYS; i++)
++        eco_single(new_insert(T, 8), ST_INSERTED_EVICT, T, "at-limit insert into a bucket of T alone");
 +
 +      // Present keys are updated in place, and an entry of F stays F's
 +      keys_of(10, T, keys);
@@ -526,6 +583,7 @@
 +      keys_of(10, T, keys);
 +      eco_single(make_request(OP_INSERT, T, keys[0]), ST_REJECT_QUOTA, -1, "present key over the limit");
 +      eco_single(new_insert(T, 10), ST_REJECT_QUOTA, -1, "insert over the limit");
++      eco_single(new_insert(T, 11), ST_REJECT_QUOTA, -1, "insert over the limit into a full bucket");
 +      eco_single(new_insert(U, 11), ST_INSERTED_EVICT, T, "sweep that credits T");
 +      eco_single(new_insert(T, 11), ST_INSERTED_EVICT, T, "at-limit insert after a credit");
 +
@@ -548,7 +606,7 @@
 +      keys_of(12, F, keys);
 +      eco_single(make_request(OP_INSERT, Z, keys[0]), ST_UPDATED, -1, "present key at limit 0");
 +
-+      age_out('{9, 10, 11, 14, 15, 16, 18, 19});
++      age_out('{8, 9, 10, 11, 14, 15, 16, 18, 19});
 +      check_quota(T);
 +      check_quota(O);
 +      check_quota(F);
