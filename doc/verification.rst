@@ -118,3 +118,246 @@ Not checked
 - The bench accepts either outcome where the interface note leaves one open: a write cut by a reset may
   land or not, and a read cut by a core reset may return PSLVERR, the old value or the reset value.
 - The slot-rate check of the bench is off during quota and CTRL accesses and in the resets run.
+
+ECO version
+-----------
+
+After the ECO, an insert from a tenant whose count equals its limit is no longer rejected on quota
+alone. It updates a present key in place, or else replaces the tenant's own oldest entry in the
+bucket, and the count does not change. Only a bucket that holds no entry of that tenant still answers
+REJECT_QUOTA. At the limit the insert takes neither a free way nor a CLOCK victim, because either
+would charge the tenant past its limit, so the hand and the reference bits stay as they were. Inserts
+over the limit and under it behave as before.
+
+The ECO bench is this bench with ``eco/ct_slice.bench.patch`` applied, and ``make eco-source`` builds
+it beside the patched RTL and the vector files that the model writes with its ECO setting. The patch
+makes these changes:
+
+- The scoreboard follows the ECO rule. Its own-oldest choice now skips invalid ways, which the frozen
+  rule never met because it looked for a victim only in a full bucket.
+- Three directed tests are added (table below).
+- A run may name several tests separated by commas. Each starts from its own reset, and the watchdog
+  counts from the start of each test. The sign-off command takes at most twelve runs, so the three ECO
+  tests share one entry with the quota run (``quota,eco_at_limit,eco_forwarding,eco_back_to_back``).
+- The vector run reads its files from the tree that holds the bench, so the patched copy plays the
+  ECO vectors and not the frozen ones.
+- A limit write can be put in the slot just before a request. The request is held until the write
+  claims its slot (``req_ready`` low in an even cycle with the stream idle), and the scoreboard takes
+  the new limit at that slot.
+- Every run prints how many inserts met the limit and how many of them were updated, evicted their
+  own oldest entry or were rejected.
+- The quota run expected REJECT_QUOTA for a present key at limit 0. The tenant's count is 0, so it is
+  at its limit and the key is now updated. This is the only expectation of a frozen run that changes.
+- The age run gains one case, in which an AGE removes an entry and the sweep that follows shows that
+  the reference bits of the other ways kept their values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it covers
+   * - ``eco_at_limit``
+     - present keys of the tenant and of another tenant; own oldest beside free ways, in a full bucket,
+       among equal timeouts, beside over-quota entries of another tenant (a sweep afterwards shows that
+       the hand and the reference bits did not move) and in a bucket of the tenant alone, where each way
+       in turn is the oldest; no own entry in a bucket with free ways, in a full bucket, in an empty one
+       and where the only own entry was aged out; a way left by an aged-out own entry; over the limit
+       (present key as well) and under it; tenant 0 at limit 0; every event counter cleared with the
+       stream idle
+   * - ``eco_forwarding``
+     - the tenant's count or limit changed by the operation ahead of its insert: a charge into a free
+       way, a charge with a sweep, a credit by a sweep, a credit by AGE to the limit and below it, the
+       tenant's first entry in the bucket, a charge and a credit of its quota word mate, and limit
+       writes that move it to, over, back to and under its limit. Counts change one, two and three
+       slots ahead, in two buckets and in one. Limit writes come in the slot just before the insert and
+       one slot earlier.
+   * - ``eco_back_to_back``
+     - two to four at-limit inserts in consecutive slots into a full bucket, a bucket with free ways and
+       a bucket with a single own entry; the same key again, then the key just evicted; two and three
+       buckets, one without an own entry; sweeps of a tenant under quota in between; two tenants at
+       their limits in turn; lookups of the evicted and the new key in the next slots; renewal of the
+       oldest entry by INSERT and by UPDATE; two inserts two slots apart
+
+Each directed case compares the response and any slow-path record with the scoreboard, then looks up
+the new and the evicted key, or every key of the bucket after a rejected insert, and reads the
+tenant's QUOTA_COUNT back. ``eco_at_limit`` and ``eco_back_to_back`` end with every entry expired and
+aged one AGE at a time, so that the order of the outcomes shows which way every new entry took.
+
+Frozen runs under the ECO rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran every frozen run against the ECO scoreboard. A run whose inserts meet a limit with a present
+key, or with an own entry in the bucket, has a new expected outcome. The other runs expect what they
+did before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - At the limit (updated, own evictions, rejected)
+     - Expected outcome
+     - Reason
+   * - ``workload``
+     - 10, 13, 18
+     - changed
+     - tenant 5 reaches the limit set four above its count, and over-quota tenant 7 is credited down
+       to its limit, during the timed window
+   * - ``vectors``
+     - 58, 125, 130
+     - changed
+     - the basic and quota files are written with the ECO rule; the age file is unchanged
+   * - ``same_bucket``
+     - none
+     - unchanged
+     -
+   * - ``own_oldest``
+     - 0, 1, 1
+     - changed
+     - after tenant 9 reaches its limit, its insert into the bucket where it holds entries evicts its
+       own oldest entry
+   * - ``fairness``
+     - none
+     - unchanged
+     - every inserter stays under its limit
+   * - ``phase``
+     - 1, 2, 1
+     - changed
+     - the present-key insert at the limit (DR-5) is updated in place, and a new key of tenant 40 takes
+       its own oldest entry; the scoreboard still checks that no key is held twice
+   * - ``resets``, ``age``, ``apb_traffic``
+     - none
+     - unchanged
+     -
+   * - ``backpressure``
+     - 6, 6, 7
+     - changed
+     - tenant 3, set ten over its limit, is credited down to it by evictions in the mixed traffic
+   * - ``table``
+     - 0, 0, 7
+     - unchanged
+     - the inserts at the limit go to buckets without an own entry and are still rejected
+   * - ``quota``
+     - 16, 51, 5
+     - changed
+     - tenants 2, 3 and 6 reach their limits, and the present key at limit 0 is updated
+
+Results
+~~~~~~~
+
+With the ECO bench on the frozen RTL, the six changed runs and the three ECO tests fail at their first
+insert at the limit (REJECT_QUOTA where the scoreboard expects UPDATED or INSERTED_EVICT), and the six
+unchanged runs pass. This is how the ECO checks were seen to fail. On the ECO RTL every test passes in
+Verilator and in the team's simulator, and the sign-off command passes its design, bench and coverage
+groups on the ECO version.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen version
+     - ECO version
+   * - ``cycles_per_kop`` (limit 2000)
+     - 2000
+     - 2000
+   * - ``hit_latency_cycles`` (limit 7)
+     - 6
+     - 6
+   * - ``fairness_deviation_pct`` (bound 15)
+     - 12
+     - 12
+   * - line coverage
+     - 99.1%
+     - 99.1% (640 of 646)
+   * - branch coverage
+     - 98.5%
+     - 98.5% (269 of 273)
+   * - mutants caught, all modules
+     - 29 of 30
+     - 30 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+
+The mutant check set four mutants aside in each part of its draw by its own rule and proved one
+equivalent. One of those set aside is the initialisation value of a one-over bit, the kind of mutant
+that survived in the frozen version.
+
+The draw puts few mutants into the quota decision, so we also ran five more draws (``--seed 2`` to
+``--seed 6``) against the ECO bench. Every mutant of the at-limit compare, the charge, the credit and
+the own-oldest choice in them is caught. We ran twelve mutants of the select logic against the three
+ECO tests alone, and each fails at least one of them. The first trials of these draws led to three
+better tests:
+
+- a clear of REJECT_EVENTS that never enabled its counter's clock gate survived, so eco_at_limit now
+  clears every event counter while it holds a count;
+- an AGE removal that cleared the reference bit of another way survived, so the age run now has the
+  case described above;
+- an own-oldest compare between two ways was caught only by the workload run, so eco_at_limit now
+  evicts a bucket of one tenant way by way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught, all modules
+     - Caught, control logic
+   * - ``--seed 2``
+     - 30 of 30
+     - 19 of 20
+   * - ``--seed 3``
+     - 29 of 30
+     - 20 of 20
+   * - ``--seed 4``
+     - 28 of 30
+     - 17 of 20
+   * - ``--seed 5``
+     - 29 of 30
+     - 19 of 20
+   * - ``--seed 6``
+     - 27 of 30
+     - 20 of 20
+
+Every draw is above both bars. These survivors are left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Survivor
+     - Notes
+   * - 2
+     - a request takes the slot in which a flush starts
+     - In a trial the flush let one more insert in before it, and every response and lookup still
+       matched the scoreboard, since the flush waits for that request like any other.
+   * - 3
+     - the clock of one group of CLOCK hands inverted
+     - not shown by any run
+   * - 4
+     - the write clock of the quota file inverted
+     - not shown by any run, although ``eco_forwarding`` credits a tenant two slots ahead of its read
+   * - 4, 6
+     - one tenant's one-over bit inverted (tenants 156 and 170)
+     - The quota and table runs take every tenant two over and one over across a credit, and pass.
+   * - 5, 6
+     - the initialisation of one tenant's one-over bit (tenants 242 and 131)
+     - the frozen survivor's argument above
+   * - 4
+     - the status word written by every operation
+     - not shown by any run, including every pair and triple of operations on one bucket
+   * - 4
+     - the core reset's term of ``apb_pslverr`` removed
+     - not shown by any run, including the accesses during a long core reset
+   * - 4
+     - a push into an empty slow-path queue goes through its store
+     - A trial that held records to edge 6 saw one cycle more, which the interface note allows, since a
+       record transfers at edge 6 at the earliest.
+   * - 5
+     - the quota slot condition of the quota access tenant inverted
+     - not shown by any run, including quota reads of idle tenants during traffic
+   * - 6
+     - the key write enabled on REJECT_QUOTA
+     - Each reject in the ECO tests is followed by lookups of every key in its bucket, and none
+       differs.
+
+We did not run gate-level simulation of the ECO version, since it has no netlist yet, nor the lock
+group, nor the extra draws on the frozen version.
