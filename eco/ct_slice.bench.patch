@@ -354,7 +354,7 @@
        drain();
        check_quota(4);
  
-@@ -1779,3 +1816,613 @@
+@@ -1779,3 +1816,621 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask
@@ -630,14 +630,16 @@
 +    localparam int CREDIT_SWEEP = 2;    // A from F takes an entry of T, one over, to the limit
 +    localparam int CREDIT_AGE = 3;      // A ages out an entry of T, one over, to the limit
 +    localparam int CREDIT_BELOW = 4;    // A ages out an entry of T at its limit, to one below
-+    localparam int FIRST_ENTRY = 5;     // A puts T's first entry into B's bucket, to the limit
-+    localparam int MATE_CHARGE = 6;     // A charges T's quota word mate, T at its limit
-+    localparam int MATE_CREDIT = 7;     // A credits T's quota word mate, T at its limit
-+    localparam int LIMIT_DOWN_TO = 8;   // limit from count + 1 to count
-+    localparam int LIMIT_BELOW = 9;     // limit from count to count - 1
-+    localparam int LIMIT_UP_TO = 10;    // limit from count - 1 to count
-+    localparam int LIMIT_ABOVE = 11;    // limit from count to count + 1
-+    localparam int KINDS = 12;
++    localparam int CREDIT_STILL_OVER = 5;  // A from F takes an entry of T, two over, to one over
++    localparam int FIRST_ENTRY = 6;     // A puts T's first entry into B's bucket, to the limit
++    localparam int CREDIT_TO_ZERO = 7;  // A from F takes T's only entry, limit 0; B has a present key
++    localparam int MATE_CHARGE = 8;     // A charges T's quota word mate, T at its limit
++    localparam int MATE_CREDIT = 9;     // A credits T's quota word mate, T at its limit
++    localparam int LIMIT_DOWN_TO = 10;  // limit from count + 1 to count
++    localparam int LIMIT_BELOW = 11;    // limit from count to count - 1
++    localparam int LIMIT_UP_TO = 12;    // limit from count - 1 to count
++    localparam int LIMIT_ABOVE = 13;    // limit from count to count + 1
++    localparam int KINDS = 14;
 +
 +    // A limit write, then requests in the slots after the two that it claims
 +    task limit_write_then_slots(int tenant, bit [15:0] value, request_t requests [$]);
@@ -679,11 +681,11 @@
 +
 +    // Way 0 of an aging layout holds the entry of T that expires first.
 +    function void b_layout(int kind, bit same, int tenant, int sweeper, int filler, ref int layout [$]);
-+      if (kind == FIRST_ENTRY)
++      if (kind == FIRST_ENTRY || kind == CREDIT_TO_ZERO)
 +        layout = '{filler, filler, filler};
 +      else if (same && kind == CHARGE_SWEEP)
 +        layout = '{filler, tenant, sweeper, tenant, filler, tenant, filler, filler, filler, filler};
-+      else if (same && kind == CREDIT_SWEEP)
++      else if (same && (kind == CREDIT_SWEEP || kind == CREDIT_STILL_OVER))
 +        layout = '{filler, tenant, filler, tenant, filler, tenant, filler, filler, filler, filler};
 +      else if (same && ages_out(kind))
 +        layout = '{tenant, filler, tenant, tenant, filler, tenant, filler};
@@ -694,7 +696,8 @@
 +    function void a_layout(int kind, int tenant, int sweeper, int filler, ref int layout [$]);
 +      case (kind)
 +        CHARGE_SWEEP: layout = '{filler, sweeper, filler, filler, filler, filler, filler, filler, filler, filler};
-+        CREDIT_SWEEP: layout = '{filler, tenant, filler, filler, filler, filler, filler, filler, filler, filler};
++        CREDIT_SWEEP, CREDIT_STILL_OVER, CREDIT_TO_ZERO:
++          layout = '{filler, tenant, filler, filler, filler, filler, filler, filler, filler, filler};
 +        MATE_CREDIT: layout = '{filler, tenant ^ 1, filler, filler, filler, filler, filler, filler, filler, filler};
 +        CREDIT_AGE, CREDIT_BELOW: layout = '{tenant, filler, filler};
 +        default: layout = '{filler, filler};
@@ -770,7 +773,8 @@
 +        count = model.count[tenant];
 +        case (kinds[s])
 +          CHARGE, CHARGE_SWEEP, FIRST_ENTRY, LIMIT_DOWN_TO: set_limit(tenant, count + 1);
-+          CREDIT_SWEEP, CREDIT_AGE, LIMIT_UP_TO: set_limit(tenant, count - 1);
++          CREDIT_SWEEP, CREDIT_AGE, CREDIT_TO_ZERO, LIMIT_UP_TO: set_limit(tenant, count - 1);
++          CREDIT_STILL_OVER: set_limit(tenant, count - 2);
 +          MATE_CREDIT: begin
 +            set_limit(tenant, count);
 +            set_limit(tenant ^ 1, int'(model.count[tenant ^ 1]) - 1);
@@ -792,7 +796,7 @@
 +        kind = kinds[s];
 +        what = $sformatf("kind %0d at distance %0d in %s", kind, distances[s], sames[s] ? "one bucket" : "two buckets");
 +        case (kind)
-+          CREDIT_SWEEP, MATE_CREDIT: requests.push_back(new_insert(F, a_buckets[s]));
++          CREDIT_SWEEP, CREDIT_STILL_OVER, CREDIT_TO_ZERO, MATE_CREDIT: requests.push_back(new_insert(F, a_buckets[s]));
 +          CREDIT_AGE, CREDIT_BELOW: requests.push_back(age_request(a_buckets[s]));
 +          MATE_CHARGE: requests.push_back(new_insert(tenant ^ 1, a_buckets[s]));
 +          CHARGE, CHARGE_SWEEP, FIRST_ENTRY: requests.push_back(new_insert(tenant, a_buckets[s]));
@@ -800,7 +804,10 @@
 +        endcase
 +        for (int i = 1; i < distances[s]; i++)
 +          requests.push_back(filler_lookup());
-+        requests.push_back(new_insert(tenant, b_buckets[s]));
++        if (kind == CREDIT_TO_ZERO)
++          requests.push_back(make_request(OP_INSERT, tenant, plan.entry[b_buckets[s]][0].key));
++        else
++          requests.push_back(new_insert(tenant, b_buckets[s]));
 +        last = requests.size() - 1;
 +
 +        if (kind >= LIMIT_DOWN_TO) begin
@@ -822,14 +829,15 @@
 +        case (kind)
 +          CHARGE, FIRST_ENTRY, MATE_CHARGE: expect_slot(0, ST_INSERTED, -1, what);
 +          CHARGE_SWEEP: expect_slot(0, ST_INSERTED_EVICT, V, what);
-+          CREDIT_SWEEP: expect_slot(0, ST_INSERTED_EVICT, tenant, what);
++          CREDIT_SWEEP, CREDIT_STILL_OVER, CREDIT_TO_ZERO: expect_slot(0, ST_INSERTED_EVICT, tenant, what);
 +          MATE_CREDIT: expect_slot(0, ST_INSERTED_EVICT, tenant ^ 1, what);
 +          CREDIT_AGE, CREDIT_BELOW: expect_slot(0, ST_AGED, tenant, what);
 +          default: ;
 +        endcase
 +        case (kind)
 +          CREDIT_BELOW, LIMIT_ABOVE: expect_slot(last, ST_INSERTED, -1, what);
-+          LIMIT_BELOW: expect_slot(last, ST_REJECT_QUOTA, -1, what);
++          LIMIT_BELOW, CREDIT_STILL_OVER: expect_slot(last, ST_REJECT_QUOTA, -1, what);
++          CREDIT_TO_ZERO: expect_slot(last, ST_UPDATED, -1, what);
 +          default: expect_slot(last, ST_INSERTED_EVICT, tenant, what);
 +        endcase
 +        look_up_slots();
