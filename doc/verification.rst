@@ -123,11 +123,11 @@ ECO version
 -----------
 
 After the ECO, an insert from a tenant whose count equals its limit is no longer rejected on quota
-alone. It updates a present key in place, or else replaces the tenant's own oldest entry in the
-bucket, and the count does not change. Only a bucket that holds no entry of that tenant still answers
-REJECT_QUOTA. At the limit the insert takes neither a free way nor a CLOCK victim, because either
-would charge the tenant past its limit, so the hand and the reference bits stay as they were. Inserts
-over the limit and under it behave as before.
+alone (interface note, Quota rule of each release). It updates a present key in place, or else
+replaces the tenant's own oldest entry in the bucket, and the count does not change. Only a bucket
+that holds no entry of that tenant still answers REJECT_QUOTA. At the limit the insert takes neither a
+free way nor a CLOCK victim, so the hand and the reference bits stay as they were. Inserts over the
+limit and under it behave as before.
 
 The ECO bench is this bench with ``eco/ct_slice.bench.patch`` applied, and ``make eco-source`` builds
 it beside the patched RTL and the vector files that the model writes with its ECO setting. The patch
@@ -135,7 +135,8 @@ makes these changes:
 
 - The scoreboard follows the ECO rule. Its own-oldest choice now skips invalid ways, which the frozen
   rule never met because it looked for a victim only in a full bucket.
-- Three directed tests are added (table below).
+- Three directed tests are added (table below, with the cases of the design review's ECO review that
+  they cover).
 - A run may name several tests separated by commas. Each starts from its own reset, and the watchdog
   counts from the start of each test. The sign-off command takes at most twelve runs, so the three ECO
   tests share one entry with the quota run (``quota,eco_at_limit,eco_forwarding,eco_back_to_back``).
@@ -156,7 +157,7 @@ makes these changes:
 
    * - Test
      - What it covers
-   * - ``eco_at_limit``
+   * - ``eco_at_limit`` (E-4 to E-7, E-10)
      - present keys of the tenant and of another tenant; own oldest beside free ways, in a full bucket,
        among equal timeouts, beside over-quota entries of another tenant (a sweep afterwards shows that
        the hand and the reference bits did not move) and in a bucket of the tenant alone, where each way
@@ -164,14 +165,15 @@ makes these changes:
        and where the only own entry was aged out; a way left by an aged-out own entry; over the limit
        (present key as well) and under it; tenant 0 at limit 0; every event counter cleared with the
        stream idle
-   * - ``eco_forwarding``
+   * - ``eco_forwarding`` (E-1 to E-3, E-10)
      - the tenant's count or limit changed by the operation ahead of its insert: a charge into a free
-       way, a charge with a sweep, a credit by a sweep, a credit by AGE to the limit and below it, the
-       tenant's first entry in the bucket, a charge and a credit of its quota word mate, and limit
-       writes that move it to, over, back to and under its limit. Counts change one, two and three
-       slots ahead, in two buckets and in one. Limit writes come in the slot just before the insert and
-       one slot earlier.
-   * - ``eco_back_to_back``
+       way, a charge with a sweep, a credit by a sweep to the limit and from two over to one over, a
+       credit by AGE to the limit and below it, the tenant's first entry in the bucket, a sweep that
+       takes its only entry under limit 0 before it inserts a present key, a charge and a credit of its
+       quota word mate, and limit writes that move it to, over, back to and under its limit. Counts
+       change one, two and three slots ahead, in two buckets and in one. Limit writes come in the slot
+       just before the insert and one slot earlier.
+   * - ``eco_back_to_back`` (E-8, E-9)
      - two to four at-limit inserts in consecutive slots into a full bucket, a bucket with free ways and
        a bucket with a single own entry; the same key again, then the key just evicted; two and three
        buckets, one without an own entry; sweeps of a tenant under quota in between; two tenants at
@@ -248,7 +250,7 @@ With the ECO bench on the frozen RTL, the six changed runs and the three ECO tes
 insert at the limit (REJECT_QUOTA where the scoreboard expects UPDATED or INSERTED_EVICT), and the six
 unchanged runs pass. This is how the ECO checks were seen to fail. On the ECO RTL every test passes in
 Verilator and in the team's simulator, and the sign-off command passes its design, bench and coverage
-groups on the ECO version.
+groups on the ECO version. The twelve runs take 3.8 s of simulation together, against 40 s allowed.
 
 .. list-table::
    :header-rows: 1
