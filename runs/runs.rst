@@ -176,3 +176,14 @@ sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 4,844
      - 30,321
      - ``r05_clock_structure.rst``
+   * - r06
+     - b12ac16
+     - ECO to GDS, full sign-off of the ECO version (record failed, no row yet)
+     - +39.4
+     - 0
+     - +7.6
+     - -
+     - 0
+     - 4,870
+     - 30,611
+     - ``r06_eco.rst``
