@@ -32,7 +32,7 @@ What it touched
 ---------------
 
 Figures of the sign-off command's frozen check, which compares the ECO's final DEF with the frozen one
-(run r06).
+(runs r06 and r07, which gave the same figures).
 
 .. list-table::
    :header-rows: 1
@@ -63,8 +63,8 @@ Sign-off figures, functional mode, with the macros' typical-only views derated b
    :header-rows: 1
 
    * - Figure
-     - Frozen (r05)
-     - ECO (r06)
+     - Frozen (r07)
+     - ECO (r07)
    * - setup WNS at SS
      - +80.5 ps
      - +39.4 ps

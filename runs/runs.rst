@@ -187,3 +187,14 @@ sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 4,870
      - 30,611
      - ``r06_eco.rst``
+   * - r07
+     - 3b4ff6d
+     - both versions from a clean checkout, SIGNOFF PASS on each, then release bars passed on each
+     - +80.5 frozen, +39.4 ECO
+     - 0
+     - +7.6 both
+     - 0.5%
+     - 0
+     - 4,844 frozen, 4,870 ECO
+     - 30,321 frozen, 30,611 ECO
+     - ``r07_release.rst``

@@ -1,17 +1,33 @@
 name,figure,value
+ct_slice-eco,bench_cycles_per_kop,2000
+ct_slice-eco,bench_fairness_deviation_pct,12
+ct_slice-eco,bench_hit_latency_cycles,6
+ct_slice-eco,cell_area_um2,4869.85
+ct_slice-eco,core_area_um2,50266.4
+ct_slice-eco,die_area_um2,52262.2
+ct_slice-eco,excepted_endpoints,352
+ct_slice-eco,exceptions,20
+ct_slice-eco,hold_slack_ns,0.007552
+ct_slice-eco,max_delays_ns,1
+ct_slice-eco,period_ns,1
+ct_slice-eco,power_mw,174.372
+ct_slice-eco,setup_slack_ns,0.039415
+ct_slice-eco,synth_cells,25275
+ct_slice-eco,timed_endpoints,28924
+ct_slice-eco,wire_length_um,519303
 ct_slice-frozen,bench_cycles_per_kop,2000
 ct_slice-frozen,bench_fairness_deviation_pct,12
 ct_slice-frozen,bench_hit_latency_cycles,6
-ct_slice-frozen,cell_area_um2,5142.07
+ct_slice-frozen,cell_area_um2,4844.12
 ct_slice-frozen,core_area_um2,50266.4
 ct_slice-frozen,die_area_um2,52262.2
 ct_slice-frozen,excepted_endpoints,352
 ct_slice-frozen,exceptions,20
-ct_slice-frozen,hold_slack_ns,0.005731
+ct_slice-frozen,hold_slack_ns,0.007552
 ct_slice-frozen,max_delays_ns,1
 ct_slice-frozen,period_ns,1
-ct_slice-frozen,power_mw,174.474
-ct_slice-frozen,setup_slack_ns,0.070993
+ct_slice-frozen,power_mw,174.343
+ct_slice-frozen,setup_slack_ns,0.080547
 ct_slice-frozen,synth_cells,25217
 ct_slice-frozen,timed_endpoints,28924
-ct_slice-frozen,wire_length_um,516447
+ct_slice-frozen,wire_length_um,517813
