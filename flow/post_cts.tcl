@@ -36,10 +36,10 @@ foreach pin [get_pins -hierarchical */CLK] {
 set register_mean [expr {$register_sum / $register_count}]
 
 # MACRO CLOCK SCHEDULE
-# The tree builder balances the 22 macro clock pins with the registers. Each pin then moves to the net
-# of the ungated tree, within reach of the pin, whose arrival at the pin comes nearest to the register
-# mean less MACRO_CLOCK_LEAD_PS. The nets that feed the clock gates in the pin channels are the usual
-# choice. The lead and its limits are derived in the implementation plan.
+# The tree builder balances the 22 macro clock pins with the registers. Each pin then moves, through a
+# buffer of its own, to the net of the ungated tree within reach whose arrival at the pin comes nearest
+# to the register mean less MACRO_CLOCK_LEAD_PS, or stays on its leaf where none comes nearer. The lead
+# and its limits are derived in the implementation plan.
 set macro_target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
 set macro_reach [expr {80.0 * $::dbu}]
 set macro_pins {}
