@@ -80,7 +80,8 @@ macros. Capacity grows with the ways and throughput does not.
 That synthesis also corrected the planned size. A way costs about 1,800 cells and the shared logic
 about 11,000, far less than the 50,000 cells first estimated, and no way count comes near that figure.
 The frozen RTL synthesizes to about 25,000 cells at 10 ways, and scan, the clock tree and repair bring
-the placed block to about 34,000. The cell ceiling of the limits is twice the synthesized figure. We add
+the placed block to about 34,000 (33,558 in run r04). With the clock structure below, which removes
+most hold buffers, it places at about 30,300 (run r05). The cell ceiling of the limits is twice the synthesized figure. We add
 nothing to approach the old estimate and cut nothing to move away from it.
 
 Macro area at 10 ways:
