@@ -2,10 +2,13 @@ r07: both versions from a clean checkout, and release 1.0
 =========================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit 3b4ff6d with an empty build
-folder. It synthesized and laid out the frozen version, made the ECO on its final database, wrote both
-hand-off sets, ran the sign-off command on each version and the project's own checks on each final
-netlist. It took 22 minutes 46 seconds on 15 cores. The frozen final DEF was byte for byte the one of
-the earlier r05 build, so the flow repeats exactly at its pinned thread count.
+folder, and again on a clean clone of commit aaa8fd8, which changed only a comment of the clock tree
+stage's script. Each run synthesized and laid out the frozen version, made the ECO on its final
+database, wrote both hand-off sets, ran the sign-off command on each version and the project's own
+checks on each final netlist. It took 22 minutes 46 seconds on 15 cores the first time and 23 minutes
+9 seconds the second. Both runs gave the same verdicts, the same figures and a byte-identical frozen
+DEF, also identical to the earlier r05 build, so the flow repeats exactly at its pinned thread count.
+The figures below hold for both, and commit aaa8fd8 is the frozen commit.
 
 ::
 
@@ -16,7 +19,7 @@ the earlier r05 build, so the flow repeats exactly at its pinned thread count.
     own checks, ECO version
     4 passed, 0 failed
 
-``record`` was not applicable in this run because it wrote ``runs/signoff.csv``, which holds the
+``record`` was not applicable in these runs because they wrote ``runs/signoff.csv``, which holds the
 figures of both versions and is committed with this record.
 
 .. list-table::
@@ -70,7 +73,7 @@ Release
 -------
 
 With ``runs/signoff.csv`` in place, ``signoff run signoff/ct_slice.toml --release`` ran on the same
-build for each version (10 minutes each). Both passed, the record check included, so release 1.0 is
+build for each version (10 minutes each), after each of the two runs. Both passed, the record check included, so release 1.0 is
 signed off with nothing open.
 
 ::

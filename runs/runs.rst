@@ -188,7 +188,7 @@ sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 30,611
      - ``r06_eco.rst``
    * - r07
-     - 3b4ff6d
+     - 3b4ff6d, repeated at aaa8fd8
      - both versions from a clean checkout, SIGNOFF PASS on each, then release bars passed on each
      - +80.5 frozen, +39.4 ECO
      - 0

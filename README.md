@@ -14,16 +14,16 @@ and about 30,300 placed cells.
 Release 1.0 holds two versions of the block, built by one `make signoff` from a clean checkout.
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
-  and layout scripts are those of commit 3b4ff6d, and they build the database that the ECO starts
+  and layout scripts are those of commit aaa8fd8, and they build the database that the ECO starts
   from.
 - **ECO**: the frozen database with the at-limit insert policy (an insert at exactly its tenant's
   limit takes the tenant's own oldest entry), made as an ECO with outline, pins, pin order, macro
   placement and every frozen cell's place unchanged. `doc/eco.rst` is the ECO note.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 3b4ff6d (run r07, 23 minutes)
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit aaa8fd8 (run r07, 23 minutes)
 gave **SIGNOFF PASS for the frozen version and SIGNOFF PASS for the ECO version**, and the project's own
 checks passed on both final netlists. The release bars (`signoff run --release`) then passed on both versions as well. Both versions are signed off. Release 1.0 is the
-commit tagged `release-1.0`, whose sources are those of 3b4ff6d and which adds the recorded figures and
+commit tagged `release-1.0`, whose sources are those of aaa8fd8 and which adds the recorded figures and
 these documents.
 
 ## Targets and results
