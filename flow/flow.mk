@@ -6,11 +6,13 @@ PNR_HOME = $(BUILD)/pnr
 PNR_RESULTS = $(PNR_HOME)/results/asap7/ct_slice/base
 PNR_REPORTS = $(PNR_HOME)/reports/asap7/ct_slice/base
 LAYOUT_DIR = $(BUILD)/layout
-FLOW_SCRIPTS = flow/config.mk flow/ct_slice.pins $(wildcard flow/*.tcl)
+# A variant's own settings file comes last and includes the base one.
+FLOW_CONFIGS ?= flow/config.mk
+SHIFT_SDC ?= constraints/ct_slice.shift.sdc
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on the command line.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(lastword $(FLOW_CONFIGS)) \
     WORK_HOME=$(PNR_HOME) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
     SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
     -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
@@ -21,12 +23,12 @@ flow_var = $(shell $(FLOW) print-$(1) | sed -n 's/^$(1): //p')
 # checksums of one stage's own inputs and is rewritten only when they differ. Built inputs, such as
 # the netlist, are prerequisites of their own.
 STAMP_DIR = $(BUILD)/stamps
-STAGE_place = $(FUNC_SDC) flow/config.mk flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
+STAGE_place = $(FUNC_SDC) $(FLOW_CONFIGS) flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
     flow/dont_use.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_layout.tcl flow/scan_stitch.tcl \
     flow/check_constraints.tcl
 STAGE_cts = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
 STAGE_finish = flow/layer_rc.tcl flow/write_layout.tcl flow/report_timing.tcl
-STAGE_handoff = $(FUNC_SDC) constraints/ct_slice.shift.sdc flow/ct_slice.pins flow/write_views.tcl
+STAGE_handoff = $(FUNC_SDC) $(SHIFT_SDC) flow/ct_slice.pins flow/write_views.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -120,7 +122,7 @@ define write_handoff
 	cp $(3)/ct_slice.gds $(3)/ct_slice.def $(1)/
 	cp $(2)/6_final.v $(1)/ct_slice.v
 	cp $(2)/6_final.spef $(1)/ct_slice.spef
-	cp constraints/ct_slice.func.sdc constraints/ct_slice.shift.sdc flow/ct_slice.pins $(1)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) flow/ct_slice.pins $(1)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(1)/views.sdc
 	DB_FILE=$(2)/6_final.odb SPEF_FILE=$(2)/6_final.spef VIEW_SDC=$(1)/views.sdc VIEW=lef \
 	    VIEW_FILE=$(1)/ct_slice.lef $(PNR_EXE) -exit flow/write_views.tcl
@@ -134,7 +136,7 @@ define write_handoff
 	cd $(1) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
 endef
 
-HANDOFF_DIR = $(BUILD)/handoff/frozen
+HANDOFF_DIR ?= $(BUILD)/handoff/frozen
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/manifest.txt

@@ -27,6 +27,10 @@ UTILIZATION_TOLERANCE = 1.5
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        included = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match and not line.lstrip().startswith("#"):
             settings[match.group(1)] = match.group(2)
