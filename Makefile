@@ -10,11 +10,13 @@ include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco_layout.mk
+include grade/grade.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco early floorplan-check final-floorplan-check signoff own-checks own-checks-eco clean
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 early early-1g2 floorplan-check \
+    floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
 model-test:
@@ -30,14 +32,26 @@ check-design:
 check-design-eco: eco-source
 	$(SIGNOFF) run $(CONFIG) -D variant=eco --only lock,design,bench,coverage,mutants
 
+check-design-1g2: grade-source
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants
+
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
+
+early-1g2: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/layout/placed.def
 
 floorplan-check: build/layout/placed.def
 	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def --scan build/layout/placed_scan_chains.txt
 
+floorplan-check-1g2: grade-place
+	$(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD)/layout/placed.def --config flow/config_1g2.mk \
+	    --scan $(GRADE_BUILD)/layout/placed_scan_chains.txt
+
+FLOORPLAN_CONFIG ?= flow/config.mk
+
 final-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG)
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -49,7 +63,12 @@ ci:
 	  "place=make place" \
 	  "floorplan=make floorplan-check" \
 	  "equivalence=make equivalence" \
-	  "early=make early"
+	  "early=make early" \
+	  "function_1g2=make check-design-1g2" \
+	  "place_1g2=make grade-place" \
+	  "floorplan_1g2=make floorplan-check-1g2" \
+	  "equivalence_1g2=make grade-equivalence" \
+	  "early_1g2=make early-1g2"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
@@ -66,14 +85,22 @@ own-checks-eco:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(ECO_LAYOUT_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
 	    RTL_FILES="$(ECO_RTL_FILES)"
 
-signoff: gds eco-layout handoff
+# The 1.2 GHz grade's own checks run on its final netlist, with its RTL for the reset check.
+own-checks-1g2:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(GRADE_BUILD)/layout CHECKS_DIR=$(GRADE_BUILD)/checks \
+	    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2.mk
+
+signoff: gds eco-layout handoff grade-handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
+	echo "own checks, 1.2 GHz grade"; \
+	$(MAKE) --no-print-directory own-checks-1g2 || failed=1; \
 	exit $$failed
 
 # README PICTURE
