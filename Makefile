@@ -15,7 +15,7 @@ include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 early early-1g2 floorplan-check \
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2-watchdog early early-1g2 floorplan-check \
     floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
@@ -34,6 +34,11 @@ check-design-eco: eco-source
 
 check-design-1g2: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The same group with the bench whose reset run has a longer watchdog (grade/grade.mk)
+check-design-1g2-watchdog: $(GRADE_WATCHDOG)/design.json
+	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_WATCHDOG) --out build/signoff/ct_slice_1g2-watchdog \
+	    --only design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
@@ -65,6 +70,7 @@ ci:
 	  "equivalence=make equivalence" \
 	  "early=make early" \
 	  "function_1g2=make check-design-1g2" \
+	  "function_1g2_watchdog=make check-design-1g2-watchdog" \
 	  "place_1g2=make grade-place" \
 	  "floorplan_1g2=make floorplan-check-1g2" \
 	  "equivalence_1g2=make grade-equivalence" \

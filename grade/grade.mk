@@ -2,16 +2,17 @@
 # Release 1.1 is the ECO version at 1.2 GHz. Its sources are the ECO copy with the grade's RTL patch
 # applied, in build/1g2/src. Its layout runs the same flow stages under build/1g2, with the grade's
 # constraints and flow settings, through a second make of this file.
-GRADE_BUILD = build/1g2
+GRADE_BUILD ?= build/1g2
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_DESIGN = $(GRADE_BUILD)/design.json
 GRADE_CONFIG = signoff/ct_slice_1g2.toml
 GRADE_PATCHES = $(wildcard grade/ct_slice_1g2.rtl.patch)
 GRADE_RTL_FILES = $(GRADE_SRC)/rtl/ct_pkg.sv $(addprefix $(GRADE_SRC)/,$(filter-out rtl/ct_pkg.sv,$(RTL_FILES)))
 GRADE_HANDOFF_DIR = build/handoff/1g2
+GRADE_FLOW_CONFIGS ?= flow/config.mk flow/config_1g2.mk
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_FILES="$(GRADE_RTL_FILES)" \
     FUNC_SDC=constraints/ct_slice_1g2.func.sdc SHIFT_SDC=constraints/ct_slice_1g2.shift.sdc \
-    FLOW_CONFIGS="flow/config.mk flow/config_1g2.mk" HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
+    FLOW_CONFIGS="$(GRADE_FLOW_CONFIGS)" HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
 
 .PHONY: grade-source grade-synth grade-place grade-gds grade-handoff grade-equivalence grade-picture
 
@@ -60,6 +61,7 @@ $(GRADE_WATCHDOG)/design.json: $(GRADE_DESIGN)
 	sed -i '/task run_resets/,/endtask/ s/watchdog_edges = 150000;/watchdog_edges = $(GRADE_WATCHDOG_EDGES);/' \
 	    $(GRADE_WATCHDOG)/tb/ct_slice_tb_runs.svh
 	diff $(GRADE_SRC)/tb/ct_slice_tb_runs.svh $(GRADE_WATCHDOG)/tb/ct_slice_tb_runs.svh | grep -c '^>' | grep -qx 1
+	ln -s ../src/tests $(GRADE_WATCHDOG)/tests
 	ln -s ../synth $(GRADE_WATCHDOG)/synth
 	ln -s ../layout $(GRADE_WATCHDOG)/layout
-	sed 's|"$(GRADE_SRC)/tb/|"$(GRADE_WATCHDOG)/tb/|' $(GRADE_DESIGN) > $@
+	sed 's|"$(GRADE_SRC)/tb|"$(GRADE_WATCHDOG)/tb|' $(GRADE_DESIGN) > $@
