@@ -96,11 +96,15 @@ own-checks-1g2:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(GRADE_BUILD)/layout CHECKS_DIR=$(GRADE_BUILD)/checks \
 	    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2.mk
 
-signoff: gds eco-layout handoff grade-handoff
+# The grade's reset run is open while the bench's watchdog ends it (tb/pending). Its stand-in is the
+# function group and gate simulation with the longer watchdog, on the same RTL and netlists.
+signoff: gds eco-layout handoff grade-handoff $(GRADE_WATCHDOG)/design.json
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_WATCHDOG) --out build/signoff/ct_slice_1g2-watchdog \
+	    --only bench,gatesim,coverage,mutants || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
