@@ -2,9 +2,17 @@
 # Each chain is walked from its scan_in buffer through the SI pins to its scan_out buffer.
 set block [ord::get_db_block]
 
+# Repair may have put a buffer on a flop's output, with the next SI pin behind it.
 proc si_sink {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set flop [si_sink [[$inst findITerm Y] getNet]]
+            if {$flop ne ""} { return $flop }
+        }
     }
     return ""
 }
