@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco_layout.mk
 include grade/grade.mk
+include grade/proofs.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
@@ -74,6 +75,7 @@ ci:
 	  "place_1g2=make grade-place" \
 	  "floorplan_1g2=make floorplan-check-1g2" \
 	  "equivalence_1g2=make grade-equivalence" \
+	  "proofs_1g2=make grade-proofs" \
 	  "early_1g2=make early-1g2"
 
 # FULL SIGN-OFF
