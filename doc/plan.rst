@@ -274,3 +274,173 @@ dense M7 straps over the macro columns, and a mesh on M8 and M9, which carry no 
 at feed points on M9 where the chip grid lands, at pad footprints no more than 35 um apart per rail
 (design review, DR-12). The integration notes state that grid as a requirement on the chip. The limit is
 3% per rail.
+
+Speed grade at 1.2 GHz
+----------------------
+
+Release 1.1 adds a speed grade of the ECO release for a faster DPU part: the same slice with ``clk`` at
+833 ps, in the same place on the chip. It keeps the outline, the pins and the pin order of release 1.0,
+and it behaves as the ECO release cycle for cycle, with a response at edge 6 and one operation every two
+cycles. Its sign-off level is ``ct_slice_1g2``. Release 1.0 stays as it is, and ``make signoff`` builds
+all three versions.
+
+Sources
+~~~~~~~
+
+The grade's RTL is the ECO copy with one more patch (``grade/ct_slice_1g2.rtl.patch``), built under
+``build/1g2/src``. The patch holds only the changes that a timing report of the grade called for, in
+three modules. Each one is proved equal to the ECO version at the module's outputs (verification notes,
+Speed grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - Report (run)
+   * - ``ct_queue``
+     - ``out_ready`` only selects between next states formed for a free and for a held head, and no
+       clock gate enable depends on it. Every push writes the place at the write pointer, and the
+       pointer moves only when the record is stored.
+     - slow-path ports, -31.9 ps (r08)
+   * - ``ct_request_in``
+     - The slow-path count is formed with and without a pop, and the pop selects.
+     - slow-path ports, -31.9 ps (r08)
+   * - ``ct_select``
+     - Each way's age key is compared with the forwarded key in parallel with the pairwise compares,
+       and the forward selects among the results, in place of a 16-bit mux ahead of the compares.
+     - select stage, +7.6 ps (r08)
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Uncertainty, derates and corners are those of release 1.0. The request and response ports keep their
+share of the period because their neighbours move to the same clock. The slow path keeps 550 ps
+because its receiver sits across the pipeline (design review, G-4), which leaves the block about
+250 ps for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Outside
+     - Left to the block
+     - Slack, r08 (ps)
+     - Slack, r09 (ps)
+   * - request pins to input register
+     - 375 ps (45%)
+     - about 430 ps
+     - above +40
+     - +64.0
+   * - response register to pins
+     - 333 ps (40%)
+     - about 470 ps
+     - above +40
+     - +119.1
+   * - ``slow_ready`` to the queue state and ``req_ready``
+     - 550 ps
+     - about 250 ps
+     - -31.9
+     - +34.7
+   * - slow-path register to pins
+     - 550 ps
+     - about 250 ps
+     - +19.0
+     - +62.8
+   * - 256x64 read to the age-key registers
+     - -
+     - one cycle
+     - +61.3
+     - +49.5
+   * - 256x128 read to the key compare
+     - -
+     - one cycle
+     - +175.9
+     - +130.1
+   * - age-key and forward registers through the select stage
+     - -
+     - one cycle
+     - +7.6
+     - +46.6
+   * - quota file read to the over-quota flags
+     - -
+     - one cycle
+     - above +40
+     - +51.7
+   * - writes into the 256x64, AGE renew included
+     - -
+     - one cycle
+     - above +40
+     - +61.8
+   * - writes into the quota file
+     - -
+     - one cycle
+     - above +40
+     - +88.9
+
+The slacks are the flow's, after routing, with the flow's parasitics. Run r08 lists only the endpoints
+within 40 ps of failing. Figures that rest on the macros'
+typical views are estimates. The release 1.0 records put the select stage about 200 ps short at 833 ps
+(design review, G-2). That figure came from the ECO layout, where the at-limit gates were placed as an
+ECO beside the CLOCK column. A fresh synthesis and placement of the same RTL at 833 ps (run r08) had
+the 256x64 read at +61.3 ps and the select stage at +7.6 ps. Its worst select path starts at the
+forward registers and runs through the 16-bit age-key mux, the signed compare and the own-oldest
+terms into the status word. The at-limit gates are not on it. The ``ct_select`` change takes the mux
+out of that chain, and the select stage gains 39 ps.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+The floorplan puts each way's capture registers in its pin channel. The placer puts those of ways 4 to
+7 there, but those of ways 0 to 3, 8 and 9 in the band below the CLOCK column, next to the select unit
+(run r09). We tried regions that hold every way's capture registers in its channel (run r10). The read
+links gained little (256x64 read +52.2 ps against +49.5) while the select stage lost 30 ps (+16.3
+against +46.6), because the outer ways' results then cross up to 220 um to the select unit after the
+register instead of before it. The slow-path ports fell to -10.4 ps in the same run. We keep the
+placer's choice for the grade. Release 1.0 is unchanged.
+
+Clock lead of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead is derived as for release 1.0 (Clock tree, above), from the paths on both sides of the macros
+after routing in run r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - quota file read to the over-quota flags
+     - +51.7
+     - +176.5
+   * - 256x64 read to the capture registers
+     - +49.5
+     - +166.0
+   * - writes into the quota file
+     - +88.9
+     - +35.6
+   * - writes into the 256x64
+     - +61.8
+     - +33.6
+   * - writes into the 256x128
+     - +134.8
+     - +34.7
+
+A lead L moves setup slack from the writes to the reads. The quota file balances at 18.6 ps more lead
+than it reaches and the 256x64 at 6.2 ps more, while the macro inputs keep 34 to 37 ps of hold above
+the 50 ps that the macros need. We keep L = 50 ps. The scheme reaches leads of -9 to +35 ps at the
+macro pins (13 pins on buffers of their own, r09), as it did in release 1.0.
+
+Power grid
+~~~~~~~~~~
+
+The macros' power scales with the clock to 7.2, 4.2, 2.4 and 3.0 mW, and release 1.0's grid then drops
+3.12% on VDD (run r09). The worst point is the quota file, at the top of the CLOCK column. The chip's
+pads stand 34.56 um apart per rail, and release 1.0 fed the grid only from pads wholly over the block,
+so the VDD pads nearest the quota file were 17 um below it and none stood in the 32 um strip along the
+north edge. The chip's pad rows go on across the block's edge at the same pitch, and the row that
+straddles the north edge lands on the block's M9 straps. Feeding the grade also from the points of
+those pads that fall on its straps takes VDD to 2.07% and VSS to 2.17% on the same layout, within the
+3% limit. The grid itself is release 1.0's. The integration notes state the edge rows as a
+requirement on the chip.
