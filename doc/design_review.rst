@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each
 working concrete cases through it. A second reading of the plan later added four cases (R2-1 to R2-4),
-and the ECO was worked through the same way (E-1 to E-11).
+and the ECO was worked through the same way (E-1 to E-11). The plan of the 1.2 GHz grade had a review of
+its own (G-1 to G-5), and its RTL changes were worked through the pipeline as the ECO was.
 Each row gives the failing case, its severity, the fix now in the plan or the interface note, and the
 test or run that covers it. Bench runs are named by their plusargs.
 
@@ -248,3 +249,80 @@ The patch adds an equality compare on the edge-3 quota registers and two gates o
 conditions, and keeps every register and its name. A synthesis of the patched RTL gave 25,297 cells
 against 25,239 for the frozen RTL, with the same 5,779 registers. The placed and routed timing of the
 select paths after the ECO has not been read yet.
+
+Speed grade review
+------------------
+
+One reader, with the requirements, the grade's plan and limits and the records of release 1.0, looked
+for faults against the budgets and limits and at mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The bench checks a hit at edge 6 with both outputs ready, so a transport register at edge 7
+       fails it, and the extra stage would move the macro writes onto the edge where the next slot
+       reads.
+     - serious
+     - The grade keeps the pipeline and its edges, with no multicycle path. Its RTL is the ECO
+       release's with three timing changes, each proved equal at its module's outputs.
+     - the bench on the grade's RTL (latency 6, 2,000 cycles per 1,000 operations), the module proofs
+   * - G-2
+     - The 256x64 read into the age-key registers and the select stage meet at the age-key register
+       and were put about 200 ps short together, so moving the register or its macro's clock trades one
+       link for the other.
+     - serious
+     - The forwarded age key is compared with each way's key in parallel and selects among the
+       results, so the 16-bit forward mux leaves the chain. The first run at 833 ps found the chain
+       positive on both sides (read +61.3 ps, select +7.6 ps), and the change took the select stage to
+       +46.6 ps.
+     - runs r08 and r09, ``ct_select`` proof
+   * - G-3
+     - The select-stage figure came from the ECO layout, and its cause was put on the over-quota fan-out.
+     - moderate
+     - The grade's first timing report names the cone: forward registers, age-key mux, signed compare,
+       own-oldest terms and the status word. The over-quota bits are registered at edge 3, and the
+       at-limit gates are not on the worst path after a fresh synthesis.
+     - run r08
+   * - G-4
+     - A slow-path budget of 55% of the period would be too kind to the block, since that wire does not
+       speed up.
+     - moderate
+     - The slow path keeps 550 ps. At 833 ps ``slow_ready`` then missed by 31.9 ps into the queue's
+       clock gates and ``req_ready``, so it now only selects between states formed without it.
+     - runs r08 and r09, ``ct_queue`` and ``ct_request_in`` proofs
+   * - G-5
+     - The crossing bound of ``max_delay_ns`` binds the shift mode too, where release 1.0 used 1,000 ps.
+     - minor
+     - Every ``set_max_delay`` of the grade is at most 833 ps in both modes.
+     - sign-off ``sdc`` check of the grade
+
+Grade changes through the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We worked each change through the cases that the first review and the ECO review used.
+
+- **Forwarding.** The operation behind a write still takes the written way's match, tenant,
+  over-quota bit and expired bit from the forward registers. Only the age order changes form: each
+  pair of ways is compared as read, and each way against the forwarded key, and for a pair with the
+  written way the forwarded compare is taken. The previous operation writes at most one way, which an
+  RTL assertion checks in every run.
+- **Back-to-back on one bucket.** Two and three deep, the written way is the only forwarded one, so the
+  same order results as with the mux (``test=same_bucket``, ``test=eco_back_to_back``).
+- **At the limit.** The quota decision and the branches that the ECO closed are unchanged. An at-limit
+  insert takes the same own-oldest way, because the order is the same (``test=eco_at_limit``,
+  ``test=eco_forwarding``).
+- **AGE.** The expired bit of the written way comes from the forwarded key, as before, and the lowest
+  expired way is chosen as before (``test=age``).
+- **Queues under back-pressure.** A record that goes straight to the head also lands in the place at
+  the write pointer, but the pointer does not move, so the copy is overwritten before it is counted.
+  With the head held, the head register keeps its value through its hold path. The ports see the same
+  records in the same cycles (``test=backpressure``, ``ct_queue`` proof).
+- **Slow-path places.** The place count and ``req_ready`` are the same functions of the pop
+  (``ct_request_in`` proof, ``test=backpressure``).
