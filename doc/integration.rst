@@ -8,11 +8,14 @@ note.
 Views handed over
 -----------------
 
-``make handoff`` builds one set for each release from its final layout: the frozen release under
-``build/handoff/frozen/`` and the ECO release under ``build/handoff/eco/``. Both sets have the same
-file names, and ``manifest.txt`` in each gives the checksum of every file. The ECO changed no port, pin
-or macro, so the LEF abstracts agree in outline and pins, and the pin-order file is the same file in
-both. The chip should take the ECO release, whose quota rule the interface note gives.
+``make handoff`` builds one set for each release 1.0 version from its final layout: the frozen version
+under ``build/handoff/frozen/`` and the ECO version under ``build/handoff/eco/``. ``make grade-handoff``
+builds the set of the 1.2 GHz grade of release 1.1 under ``build/handoff/1g2/``. The sets have the same
+file names, apart from the constraint files of the grade, and ``manifest.txt`` in each gives the
+checksum of every file. Neither the ECO nor the grade changed a port, a pin or the outline, so the LEF
+abstracts agree in outline and pins, and the pin-order file is the same file in all three. A 1.0 GHz
+part should take the ECO version, whose quota rule the interface note gives. A 1.2 GHz part takes the
+grade, which behaves as the ECO version cycle for cycle but is not signed off yet (README, Releases).
 
 .. list-table::
    :header-rows: 1
@@ -32,15 +35,16 @@ both. The chip should take the ECO release, whose quota rule the interface note 
    * - parasitics (ASAP7 has one set of RC rules for both corners)
      - ``ct_slice.spef``
    * - constraints, one per mode
-     - ``ct_slice.func.sdc``, ``ct_slice.shift.sdc``
+     - ``ct_slice.func.sdc``, ``ct_slice.shift.sdc`` (grade: ``ct_slice_1g2.func.sdc``,
+       ``ct_slice_1g2.shift.sdc``)
    * - pin order
      - ``ct_slice.pins``
 
 Clocks and resets
 -----------------
 
-- ``clk`` must arrive at 1.0 GHz and ``pclk`` at 100 MHz. They are asynchronous, and every crossing
-  between them is inside the block.
+- ``clk`` must arrive at 1.0 GHz (the grade: at most 1.2 GHz, an 833 ps period) and ``pclk`` at
+  100 MHz. They are asynchronous, and every crossing between them is inside the block.
 - Both clocks must run while either reset is asserted, since the block resets synchronously behind its
   own synchronizers.
 - ``rst_n`` and ``presetn`` must each stay low for at least 3 ``pclk`` plus 3 ``clk`` cycles (33 ns at
@@ -63,13 +67,13 @@ wires.
      - Outside delay (func)
      - Note
    * - ``req_*``
-     - 450 ps, both directions
+     - 450 ps, both directions (grade: 375 ps)
      - the parser sits next to the block
    * - ``rsp_*``
-     - 400 ps, both directions
+     - 400 ps, both directions (grade: 333 ps)
      -
    * - ``slow_*``
-     - 550 ps, both directions
+     - 550 ps, both directions, in both releases
      - the receiver sits across the pipeline
    * - ``apb_*``
      - 4 ns on ``pclk``
@@ -88,3 +92,10 @@ supply fed at points on M9 at pad footprints no more than 35 um apart for each r
 field draws about 3 W/mm2 and sparser feeds drop too much (design review, DR-12). The chip's grid must
 land on the block's M9 straps at that pitch or closer. The drop inside the block adds to the chip's
 own, so the chip's budget must leave the block its 3%.
+
+The grade needs one more thing of the chip's grid. Its macros draw 20% more, and the quota file at the
+top of the CLOCK column lies in the strip along the north edge that no whole VDD pad covers. The chip's
+pad rows must go on across the block's north and south edges at the same 34.56 um pitch, and the pads
+of the rows that straddle an edge must land on the block's M9 straps where they overlap them. The
+feed points of the grade's IR check (``flow/ct_slice_1g2.feeds.toml``) are those pads, and with them the
+grade drops 2.07% on VDD and 2.17% on VSS (run r09). Without the straddling VDD row it drops 3.12%.

@@ -9,7 +9,9 @@ registers. The reference model (``model/ct_model.py``) follows it, and the testb
 The slice has two releases. The frozen release is the design as first signed off, and the ECO release
 is the same layout with one change made as an ECO. They differ only in how an INSERT from a tenant
 exactly at its limit is answered (see Quota rule of each release). The model follows the ECO release
-when its ECO setting is on.
+when its ECO setting is on. The 1.2 GHz grade of release 1.1 is seen at its ports exactly as the ECO
+release, in the same cycles, with ``clk`` at up to 1.2 GHz. Everything below that holds for the ECO
+release holds for the grade.
 
 Ports
 -----
