@@ -363,3 +363,88 @@ Every draw is above both bars. These survivors are left:
 
 We did not run gate-level simulation of the ECO version, since it has no netlist yet, nor the lock
 group, nor the extra draws on the frozen version.
+
+Speed grade
+-----------
+
+The 1.2 GHz grade is the ECO version with three timing changes (implementation plan, Speed grade at
+1.2 GHz), so it is held to the ECO bench unchanged, at ``clk`` = 833 ps. The bench is locked for the
+grade: its files, the vector files and the ECO bench patch may not change.
+
+Bench at 833 ps
+~~~~~~~~~~~~~~~
+
+Eleven of the twelve runs pass on the grade's RTL. The reset run fails on the bench's own watchdog,
+which ends it after 150,000 ``clk`` cycles, at 125.1 us. The run is paced by APB accesses on the
+100 MHz ``pclk`` and lasts about 146 us whatever the core clock, which is 147,000 ``clk`` cycles at
+1.0 ns and 175,000 at 833 ps. The same run with the same bench and the ECO version's RTL fails the same
+way at 833 ps, and passes at 1.0 ns, so the miss belongs to the bench and not to the grade. It stands in
+the pending list, and with it the sign-off command's coverage, mutant and gate simulation checks of
+the grade, which need every run to pass.
+
+The stand-in is a copy of the bench in ``build/1g2/watchdog`` made by ``grade/grade.mk``, whose reset
+run's watchdog is 200,000 cycles and which differs in nothing else (the rule checks that one line
+changed). ``make check-design-1g2-watchdog`` runs the sign-off command's design, bench, coverage and
+mutant checks with it, and ``make signoff`` adds gate simulation on the grade's synthesized and final
+netlists. CI runs both the locked bench, whose verdict is open for that one run, and the stand-in.
+
+Module proofs
+~~~~~~~~~~~~~
+
+Each changed module is proved equal to its ECO version by k-induction in SymbiYosys
+(``grade/proofs``, ``make grade-proofs``), reading both versions from the built copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - What is proved
+     - Assumed
+   * - ``ct_select``
+     - every select register's next value, WAYS = 10
+     - equal register start; at most one forwarded way while an operation is valid (an RTL assertion
+       in every bench run); ``scan_en`` low
+   * - ``ct_queue``
+     - ``out_valid`` and ``out_record`` in every cycle from reset, WIDTH = 4
+     - equal power-up state, since the head register has no reset; no push into a full queue (an RTL
+       assertion); ``scan_en`` low
+   * - ``ct_request_in``
+     - every output and register
+     - equal start, every input free
+
+The queue proof holds its induction with invariants on the pointers and the stored entries, which it
+proves too. ``ct_select`` passed on both smtbmc yices (3.6 minutes) and smtbmc z3 (5.1 minutes); CI runs
+yices. No proof covers a sum wider than 16 bits. Each proof was seen to fail on a broken copy of its
+module: a write pointer that moves on every push, a forwarded compare with ``<`` for ``<=``, and the two
+slow-path counts swapped. In shift mode the queue versions differ inside (the ECO head loads while
+held, the grade's keeps its value), which scan replaces with the shift path in the netlist.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command, bench with the longer reset watchdog)
+     - Grade
+   * - ``cycles_per_kop`` (limit 2000)
+     - 2000
+   * - ``hit_latency_cycles`` (limit 7)
+     - 6
+   * - line coverage
+     - 99.1% (647 of 653)
+   * - branch coverage
+     - 98.6% (277 of 281)
+   * - mutants caught, all modules
+     - 29 of 30
+   * - mutants caught, control logic
+     - 20 of 20
+
+The survivor is the initial value of one tenant's one-over bit (tenant 130), the frozen version's
+survivor, for which the argument above holds. The mutant check set three more aside by its own rule.
+The equivalence of the placed netlist with the grade's RTL runs in CI, and the project's own checks
+(scan shift through every chain, control outputs known after reset, SLVT share, floorplan and pins)
+run on the grade's final netlist in ``make signoff``.
+
+Not run for the grade: extra mutant draws, gate-level simulation with delays, scan capture and
+metastability, as for release 1.0.
