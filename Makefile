@@ -37,9 +37,10 @@ check-design-1g2: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The same group with the bench whose reset run has a longer watchdog (grade/grade.mk)
+GRADE_WATCHDOG_CONFIG = signoff/ct_slice_1g2_watchdog.toml
+
 check-design-1g2-watchdog: $(GRADE_WATCHDOG)/design.json
-	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_WATCHDOG) --out build/signoff/ct_slice_1g2-watchdog \
-	    --only design,bench,coverage,mutants
+	$(SIGNOFF) run $(GRADE_WATCHDOG_CONFIG) -D build=$(GRADE_WATCHDOG) --only design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
@@ -105,8 +106,8 @@ signoff: gds eco-layout handoff grade-handoff $(GRADE_WATCHDOG)/design.json
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) -D build=$(GRADE_WATCHDOG) --out build/signoff/ct_slice_1g2-watchdog \
-	    --only bench,gatesim,coverage,mutants || failed=1; \
+	$(SIGNOFF) run $(GRADE_WATCHDOG_CONFIG) -D build=$(GRADE_WATCHDOG) --only bench,gatesim,coverage,mutants \
+	    || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
