@@ -441,7 +441,8 @@ Results
      - 20 of 20
 
 The survivor is the initial value of one tenant's one-over bit (tenant 130), the frozen version's
-survivor, for which the argument above holds. The mutant check set three more aside by its own rule.
+survivor, for which the argument above holds. The mutant check set two more aside by its own rule in
+the draw over all modules and four in the control draw, and proved one equivalent.
 The equivalence of the placed netlist with the grade's RTL runs in CI, and the project's own checks
 (scan shift through every chain, control outputs known after reset, SLVT share, floorplan and pins)
 run on the grade's final netlist in ``make signoff``.

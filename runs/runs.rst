@@ -6,7 +6,8 @@ fast corner, in the functional mode, from the sign-off command where a run reach
 flow's own estimate (marked) where it did not. Overflow is the share of the die above the global
 router's capacity. Cell area is the standard cells' area without macros, fill and taps, and cells are
 the placed cells (synthesized cells for r01). ``signoff.csv`` holds the figures of the last recorded
-sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
+sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``. Runs r08 to r10 are of the 1.2 GHz
+grade alone; where a row gives the flow's figure, it says so.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,47 @@ sign-off run, written by ``make signoff SIGNOFF_FLAGS=--record``.
      - 4,844 frozen, 4,870 ECO
      - 30,321 frozen, 30,611 ECO
      - ``r07_release.rst``
+   * - r08
+     - 72c8e53, the ECO RTL without the grade patch (trial)
+     - GDS, timing group only: the ECO version's RTL at 833 ps
+     - -22.6 (flow -31.9)
+     - -206.2 (flow)
+     - -5.5
+     - -
+     - -
+     - -
+     - 32,230
+     - ``r08_grade_first_run.rst``
+   * - r09
+     - 35f29ef (trial)
+     - GDS, timing, power and IR groups: the grade's timing changes
+     - +33.9
+     - 0
+     - +6.3
+     - -
+     - -
+     - -
+     - 32,373
+     - ``r09_grade_timing_changes.rst``
+   * - r10
+     - 35f29ef with a trial hook (failed)
+     - GDS: capture registers held in their pin channels
+     - -10.4 (estimate)
+     - -20.5 (estimate)
+     - -8.7 (estimate)
+     - 1.0%
+     - 0
+     - -
+     - 35,414
+     - ``r10_capture_channels.rst``
+   * - r11
+     - dbbf29b
+     - three versions from a clean checkout: SIGNOFF PASS frozen and ECO, SIGNOFF OPEN grade (reset run)
+     - +80.5 frozen, +39.4 ECO, +31.4 grade
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade
+     - 0.5% frozen, 0.4% grade
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade
+     - 30,321 frozen, 30,611 ECO, 32,068 grade
+     - ``r11_grade_signoff.rst``

@@ -31,3 +31,19 @@ ct_slice-frozen,setup_slack_ns,0.080547
 ct_slice-frozen,synth_cells,25217
 ct_slice-frozen,timed_endpoints,28924
 ct_slice-frozen,wire_length_um,517813
+ct_slice_1g2,bench_cycles_per_kop,2000
+ct_slice_1g2,bench_fairness_deviation_pct,12
+ct_slice_1g2,bench_hit_latency_cycles,6
+ct_slice_1g2,cell_area_um2,5007.59
+ct_slice_1g2,core_area_um2,50266.4
+ct_slice_1g2,die_area_um2,52262.2
+ct_slice_1g2,excepted_endpoints,352
+ct_slice_1g2,exceptions,20
+ct_slice_1g2,hold_slack_ns,0.002031
+ct_slice_1g2,max_delays_ns,0.833
+ct_slice_1g2,period_ns,0.833
+ct_slice_1g2,power_mw,208.327
+ct_slice_1g2,setup_slack_ns,0.031357
+ct_slice_1g2,synth_cells,25793
+ct_slice_1g2,timed_endpoints,28984
+ct_slice_1g2,wire_length_um,523262
