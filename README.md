@@ -5,51 +5,69 @@ ct_slice is one connection-tracking lookup slice of a cloud DPU, one per packet 
 quota file, CLOCK victim selection under tenant quotas and an age-out write path. It answers lookup,
 insert, update and age requests on one valid/ready stream, one every two cycles, and sends misses,
 evictions and aged-out entries to the slow path. It is built flat in ASAP7 at 1.0 GHz, with 22 macros
-and about 30,300 placed cells.
+and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline.
 
 ![Final frozen layout: macros, placed cells, pins on the west and south edges, power straps (run r07)](doc/ct_slice_layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 holds two versions of the block, built by one `make signoff` from a clean checkout.
+Each release is named by the commit of its sources and the commit of its records. Every version stays
+buildable: one `make signoff` from a clean checkout builds all of them and judges each.
+
+| Release | Version | Sign-off level | Sources | Records | Verdict |
+|---|---|---|---|---|---|
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), repeated in r11 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), repeated in r11 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | dbbf29b (with the patches in `eco/` and `grade/`) | db57c46 | **not signed off**: SIGNOFF OPEN (r11), see below |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
-  and layout scripts are those of commit aaa8fd8, and they build the database that the ECO starts
-  from.
+  and layout scripts build the database that the ECO starts from.
 - **ECO**: the frozen database with the at-limit insert policy (an insert at exactly its tenant's
   limit takes the tenant's own oldest entry), made as an ECO with outline, pins, pin order, macro
   placement and every frozen cell's place unchanged. `doc/eco.rst` is the ECO note.
+- **1.2 GHz grade**: the ECO version's behaviour, cycle for cycle, with `clk` at 833 ps, in release
+  1.0's outline, pins and pin order. Its RTL is the ECO version's with three timing changes, each
+  proved equal at its module's outputs, and it is laid out afresh on the same floorplan and grid
+  (`doc/plan.rst`, Speed grade at 1.2 GHz).
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit aaa8fd8 (run r07, 23 minutes)
-gave **SIGNOFF PASS for the frozen version and SIGNOFF PASS for the ECO version**, and the project's own
-checks passed on both final netlists. The release bars (`signoff run --release`) then passed on both versions as well. Both versions are signed off. Release 1.0 is the
-commit tagged `release-1.0`, whose sources are those of aaa8fd8 and which adds the recorded figures and
-these documents.
+Release 1.1 is not released. Every check of the grade passes except the testbench's reset run and the
+three checks that need every run to pass (coverage, mutants, gate simulation). The bench ends that run
+with a watchdog of 150,000 `clk` cycles, while the run lasts about 146 us of its 100 MHz APB clock,
+which is 175,000 cycles at 833 ps. The bench may not change for this release, so the four items stand
+in `tb/pending`. With the watchdog raised to 200,000 and nothing else changed, the bench, coverage,
+mutant and gate simulation checks pass on the grade (`make check-design-1g2-watchdog`, and in
+`make signoff`). `signoff run --release` was not run on the grade.
 
 ## Targets and results
 
-| Target | Limit | Frozen (r07) | ECO (r07) |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz, slack >= 0 | +80.5 ps | +39.4 ps |
-| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps |
-| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps |
-| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 |
-| lookup hit latency without contention | <= 7 cycles | 6 | 6 |
-| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) |
-| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed |
-| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 |
-| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% |
-| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells |
-| static IR drop per rail | at most 3% | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) |
-| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals |
-| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean |
-| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
-| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r11) |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps |
+| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps |
+| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps |
+| port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met |
+| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 |
+| lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 |
+| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) |
+| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed |
+| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 |
+| outline, pins, pin order | the ECO version's (grade) | - | - | unchanged |
+| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% |
+| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV), with the pad rows across the north and south edges |
+| power on the workload run | - | 174.3 mW | 174.4 mW | 208.3 mW |
+| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
+| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean |
+| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | open; 99.1% and 98.6% with the longer watchdog |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | open; 29 of 30 and 20 of 20 with the longer watchdog |
+| bench and gate simulation | every run passes | pass | pass | open: the reset run ends on the watchdog; every run passes with the longer one |
+| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - |
 
-Figures from runs that rest on the SRAMs' typical-only timing views (every path through a macro) are
-estimates. The run table and a record of each run are in `runs/`; `runs/signoff.csv` holds the recorded
-figures of both versions.
+The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by run r11.
+The grade's come from run r11 on commit dbbf29b, its coverage and mutant figures from the stand-in run
+of the same build. Figures from runs that rest on the SRAMs' typical-only timing views (every path
+through a macro) are estimates. The run table and a record of each run are in `runs/`;
+`runs/signoff.csv` holds the recorded figures of the three versions.
 
 ## Building and testing
 
@@ -57,56 +75,69 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests, compares the locked limits, runs the sign-off command's function
-group (design, bench, coverage, mutants) on the RTL of both versions, synthesizes and places the block,
-checks the placed floorplan and scan chains against the plan, proves the placed netlist equal to the
-RTL, and runs the sign-off command's early checks on the placed layout. It ends with a line of passed
-and failed checks.
+It runs the reference model's tests and compares the locked limits. For each release 1.0 version and
+for the grade it runs the sign-off command's function group (design, bench, coverage, mutants) on the
+RTL, and for the grade also the stand-in with the longer reset watchdog. It synthesizes and places the
+frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
+proves each placed netlist equal to its RTL, proves the grade's three changed modules equal to the ECO
+version's, and runs the sign-off command's early checks on each placed layout. It ends with a line of
+passed and failed checks.
 
     make signoff
 
-rebuilds everything from a clean checkout: the frozen layout to GDS, the ECO on it, and both sets of
-hand-off views (`build/handoff/frozen` and `build/handoff/eco`: GDS, DEF, LEF, Liberty per corner,
-netlist, SPEF, SDC by mode and the pin-order file, which is the same file in both). It then runs the
-sign-off command on each version and the project's own checks on each final netlist. It takes about
-23 minutes on 15 cores. Each layout stage is a file target on the content of its inputs, so only
-what changed is built again.
+rebuilds everything from a clean checkout: the frozen layout to GDS, the ECO on it, the grade from its
+own sources, and the three sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco` and
+`build/handoff/1g2`: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order
+file, which is the same file in all three). It then runs the sign-off command on each version, the
+grade's stand-in, and the project's own checks on each final netlist. It takes about 40 minutes on 15
+cores. Each layout stage is a file target on the content of its inputs, so only what changed is built
+again. The make target exits non-zero while the grade is open.
 
 Other targets: `make bench-verilator` and `make bench-sim` (every bench run in Verilator and in the
 team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `make eco-synth`,
 `make eco-layout`, `make handoff`, `make picture`, `make readme-picture`, `make equivalence`,
-`make scan-shift`, `make reset-x`, `make vt-share`.
+`make scan-shift`, `make reset-x`, `make vt-share`, and for the grade `make grade-source`,
+`make grade-synth`, `make grade-place`, `make grade-gds`, `make grade-handoff`,
+`make grade-equivalence`, `make grade-proofs` and `make own-checks-1g2`.
 
 ## What the project needs
 
 - The sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the
-  block off. Its configuration is `signoff/ct_slice.toml`, which includes the locked limits; the ECO
-  version runs with `-D variant=eco`, against the same limits.
+  block off. Its configurations are `signoff/ct_slice.toml`, which includes the locked limits of
+  release 1.0 and runs the ECO version with `-D variant=eco` against the same limits, and
+  `signoff/ct_slice_1g2.toml`, which includes the grade's locked limits.
 - The team's synthesis, layout, simulation and equivalence tools, reached only through `tools/` (see
   `tools/README.rst` for versions and which tool runs each step).
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and KLayout (pictures, GDS merge), Verilator,
-  GNU make, patch, Python 3 with pytest. `.ci/run` installs the packages that a fresh machine lacks.
+  SymbiYosys with Yosys and Yices (the grade's module proofs), GNU make, patch, Python 3 with pytest.
+  `.ci/run` installs the packages that a fresh machine lacks.
 
 The project's own checks cover what the sign-off command does not measure: a scan shift simulation
 through every chain of the routed netlist, a four-state simulation in which no control output is
-unknown after reset, the SLVT share, and the floorplan, pin-order and scan-chain check. They run on both
-final netlists. The design is flat, so there is no timing across a hierarchy to check.
+unknown after reset, the SLVT share, and the floorplan, pin-order and scan-chain check. They run on the
+three final netlists. The design is flat, so there is no timing across a hierarchy to check.
 
 ## Design state
 
 - RTL freeze: commit bca3979. The frozen release's RTL has not changed since. The ECO's RTL and test
-  changes are patches in `eco/`, applied to a copy under `build/eco/src`.
+  changes are patches in `eco/`, and the grade's timing changes a patch in `grade/`, each applied to a
+  copy under `build/`.
 - The outline is frozen with it: core 274.59 x 183.06 um, die 278.91 x 187.38 um (derived in
-  `doc/plan.rst`).
+  `doc/plan.rst`). The grade keeps it, and its pins and pin order, as the sign-off command's frozen
+  check shows against the ECO version's final DEF.
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
-  which ten of the 23 pins reach in part. Hold buffers fell from 4,948 to 1,843.
-- Open items: none in `signoff/pending`.
-- Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05); one mutant
-  of the frozen RTL survives (the initial value of one tenant's one-over bit), which no input sequence
-  can show, as `doc/verification.rst` argues; the scan shift check runs without delays and does not
-  simulate capture; metastability is not simulated; hold slack at the fast corner (+7.6 ps) is the
-  smallest margin of both versions, and the ECO's setup margin (+39.4 ps) the smallest setup margin.
+  which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
+- Open items, in `tb/pending`: the grade's reset run, held by the bench's watchdog at 833 ps, and the
+  coverage, mutant and gate simulation checks that need it. Release 1.0 has none.
+- Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one mutant
+  of the frozen RTL and of the grade survives (the initial value of one tenant's one-over bit), which no
+  input sequence can show, as `doc/verification.rst` argues; the scan shift check runs without delays
+  and does not simulate capture; metastability is not simulated; hold slack at the fast corner is the
+  smallest margin of every version (+7.6 ps in release 1.0, +2.0 ps in the grade, at a request input);
+  the grade's capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels,
+  because a trial with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure
+  needs the chip's pad rows across the block's north and south edges (`doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -120,7 +151,8 @@ final netlists. The design is flat, so there is no timing across a hierarchy to 
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout flow settings and scripts, pin-order file, feed points |
 | `eco/` | the ECO's RTL and bench patches and its make stages |
+| `grade/` | the 1.2 GHz grade's RTL patch, make stages and module proofs |
 | `scripts/` | project checks and support scripts |
-| `signoff/` | sign-off configuration with a file for each version, locked limits |
+| `signoff/` | sign-off configurations of both levels, a file for each 1.0 version, locked limits |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
