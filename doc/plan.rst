@@ -388,6 +388,17 @@ forward registers and runs through the 16-bit age-key mux, the signed compare an
 terms into the status word. The at-limit gates are not on it. The ``ct_select`` change takes the mux
 out of that chain, and the select stage gains 39 ps.
 
+Constraints
+~~~~~~~~~~~
+
+The grade's constraints (``constraints/ct_slice_1g2.func.sdc`` and ``.shift.sdc``) follow release
+1.0's by clock and interface, with the budgets above and every ``set_max_delay`` at one ``clk`` period,
+833 ps, in both modes. In the functional mode ``scan_en`` is low and the chains carry nothing, so the
+scan ports are timed from the mean clock arrival like every other port, with no outside delay.
+Release 1.0 timed them from the clock edge at the port, so hold at the first flop of each chain had to
+cover the whole insertion delay of the tree. The grade has 2 to 4 buffers in front of each chain's
+first flop, 23 in all with the port buffers, against 12 to 24 and 168 in all in release 1.0 (run r11).
+
 Capture registers
 ~~~~~~~~~~~~~~~~~
 
