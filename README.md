@@ -28,7 +28,7 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 - **1.2 GHz grade**: the ECO version's behaviour, cycle for cycle, with `clk` at 833 ps, in release
   1.0's outline, pins and pin order. Its RTL is the ECO version's with three timing changes, each
   proved equal at its module's outputs, and it is laid out afresh on the same floorplan and grid
-  (`doc/plan.rst`, Speed grade at 1.2 GHz).
+  (implementation plan, Speed grade at 1.2 GHz).
 
 Release 1.1 is not released. Every check of the grade passes except the testbench's reset run and the
 three checks that need every run to pass (coverage, mutants, gate simulation). The bench ends that run
@@ -122,9 +122,9 @@ three final netlists. The design is flat, so there is no timing across a hierarc
 - RTL freeze: commit bca3979. The frozen release's RTL has not changed since. The ECO's RTL and test
   changes are patches in `eco/`, and the grade's timing changes a patch in `grade/`, each applied to a
   copy under `build/`.
-- The outline is frozen with it: core 274.59 x 183.06 um, die 278.91 x 187.38 um (derived in
-  `doc/plan.rst`). The grade keeps it, and its pins and pin order, as the sign-off command's frozen
-  check shows against the ECO version's final DEF.
+- The outline is frozen with it: core 274.59 x 183.06 um, die 278.91 x 187.38 um (derived in the
+  implementation plan, Outline). The grade keeps it, and its pins and pin order, as the sign-off
+  command's frozen check shows against the ECO version's final DEF.
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
@@ -132,12 +132,12 @@ three final netlists. The design is flat, so there is no timing across a hierarc
   coverage, mutant and gate simulation checks that need it. Release 1.0 has none.
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one mutant
   of the frozen RTL and of the grade survives (the initial value of one tenant's one-over bit), which no
-  input sequence can show, as `doc/verification.rst` argues; the scan shift check runs without delays
+  input sequence can show, as the verification notes argue; the scan shift check runs without delays
   and does not simulate capture; metastability is not simulated; hold slack at the fast corner is the
   smallest margin of every version (+7.6 ps in release 1.0, +2.0 ps in the grade, at a request input);
   the grade's capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels,
   because a trial with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure
-  needs the chip's pad rows across the block's north and south edges (`doc/integration.rst`).
+  needs the chip's pad rows across the block's north and south edges (integration notes, Power grid).
 
 ## Layout of the repository
 
