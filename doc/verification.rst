@@ -383,8 +383,8 @@ the pending list, and with it the sign-off command's coverage, mutant and gate s
 the grade, which need every run to pass.
 
 The stand-in is a copy of the bench in ``build/1g2/watchdog`` made by ``grade/grade.mk``, whose reset
-run's watchdog is 200,000 cycles and which differs in nothing else (the rule checks that one line
-changed). ``make check-design-1g2-watchdog`` runs the sign-off command's design, bench, coverage and
+run's watchdog is 200,000 cycles and which differs in nothing else. The rule checks that exactly
+one line changed, and it stopped when given the old number, which changes none. ``make check-design-1g2-watchdog`` runs the sign-off command's design, bench, coverage and
 mutant checks with it, and ``make signoff`` adds gate simulation on the grade's synthesized and final
 netlists. CI runs both the locked bench, whose verdict is open for that one run, and the stand-in.
 
