@@ -86,7 +86,8 @@ Checks of our own
    * - ``make scan-shift``
      - a pattern shifted through every chain of the routed netlist returns at the chain length with the
        chain's polarity, and every flop holds its bit
-     - a netlist copy with one scan input cut, and a chain report with two flops swapped
+     - a netlist copy with one scan input cut, and a chain report with two flops swapped; it also
+       caught a grade build whose chain 6 had lost 627 flops (run r11)
    * - ``make reset-x``
      - from unknown flops and memories, no control output is unknown from the end of reset
        synchronization on, in the RTL and the final netlist
@@ -108,6 +109,12 @@ Checks of our own
    * - equivalence of the placed netlist
      - the placed and stitched netlist equals the RTL with ``scan_en`` low
      - a netlist copy with one NAND2 changed to a NOR2
+   * - ``make grade-proofs``
+     - each changed module of the grade equals the ECO version's at its outputs
+     - a copy of each module with one fault (Speed grade, below)
+   * - reset watchdog copy of the bench
+     - exactly one line differs from the locked bench
+     - the rule run with the old number, which changes no line
 
 Not checked
 -----------
