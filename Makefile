@@ -72,7 +72,7 @@ ci:
 	  "equivalence=make equivalence" \
 	  "early=make early" \
 	  "function_1g2=make check-design-1g2" \
-	  "function_1g2_watchdog=make check-design-1g2-watchdog" \
+	  "watchdog_1g2=make check-design-1g2-watchdog" \
 	  "place_1g2=make grade-place" \
 	  "floorplan_1g2=make floorplan-check-1g2" \
 	  "equivalence_1g2=make grade-equivalence" \
