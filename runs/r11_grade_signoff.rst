@@ -17,7 +17,16 @@ each final netlist. It took 40 minutes 14 seconds on 15 cores.
     own checks, 1.2 GHz grade       4 passed, 0 failed
 
 Release 1.0 came out byte for byte as before: the frozen and the ECO final DEF equal those of the r07
-build, and their rows of ``runs/signoff.csv`` did not change. The run wrote the grade's rows.
+build, and their rows of ``runs/signoff.csv`` did not change. The run wrote the grade's rows. The
+release bars then passed again on both 1.0 versions of the same build, with the record check against
+the committed figures:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ct_slice-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ct_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The grade
 ---------
@@ -39,9 +48,17 @@ watchdog at 833 ps (verification notes, Speed grade):
     PASS  lvs          7 of 7 items passed
 
 In this run the stand-in with the longer watchdog still ran under the grade's own name, so the open
-rows reached it and failed as rows under which nothing failed. Its gate simulation passed all 24 runs
-on both netlists. It now has a configuration of its own (``signoff/ct_slice_1g2_watchdog.toml``), and
-its checks were run again on the same build (below).
+rows reached it and failed as rows under which nothing failed. It now has a configuration of its own
+(``signoff/ct_slice_1g2_watchdog.toml``), and its checks ran again on the same build:
+
+::
+
+    PASS  coverage     3 of 3 items passed, 34 s
+    PASS  bench        16 of 16 items passed, 36 s
+    PASS  gatesim      24 of 24 items passed, 135 s
+    PASS  mutants      2 of 2 items passed, 160 s
+
+Coverage is 99.1% of lines and 98.6% of branches, and 29 of 30 and 20 of 20 mutants are caught.
 
 .. list-table::
    :header-rows: 1

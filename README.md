@@ -16,8 +16,8 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), repeated in r11 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), repeated in r11 |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
 | 1.1 | 1.2 GHz grade | `ct_slice_1g2` | dbbf29b (with the patches in `eco/` and `grade/`) | db57c46 | **not signed off**: SIGNOFF OPEN (r11), see below |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
