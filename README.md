@@ -91,7 +91,9 @@ own sources, and the three sets of hand-off views (`build/handoff/frozen`, `buil
 file, which is the same file in all three). It then runs the sign-off command on each version, the
 grade's stand-in, and the project's own checks on each final netlist. It takes about 40 minutes on 15
 cores. Each layout stage is a file target on the content of its inputs, so only what changed is built
-again. The make target exits non-zero while the grade is open.
+again. The sign-off command gives the grade SIGNOFF OPEN, which exits with status 0 like every
+verdict with nothing failed beyond the pending list, so the target passes while the verdict line
+says the grade is not signed off.
 
 Other targets: `make bench-verilator` and `make bench-sim` (every bench run in Verilator and in the
 team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `make eco-synth`,
