@@ -379,9 +379,8 @@ because its receiver sits across the pipeline (design review, G-4), which leaves
      - +88.9
 
 The slacks are the flow's, after routing, with the flow's parasitics. Run r08 lists only the endpoints
-within 40 ps of failing. Figures that rest on the macros'
-typical views are estimates. The release 1.0 records put the select stage about 200 ps short at 833 ps
-(design review, G-2). That figure came from the ECO layout, where the at-limit gates were placed as an
+within 40 ps of failing. Figures that rest on the macros' typical views are estimates. The release 1.0
+records put the select stage about 200 ps short at 833 ps (design review, G-2). That figure came from the ECO layout, where the at-limit gates were placed as an
 ECO beside the CLOCK column. A fresh synthesis and placement of the same RTL at 833 ps (run r08) had
 the 256x64 read at +61.3 ps and the select stage at +7.6 ps. Its worst select path starts at the
 forward registers and runs through the 16-bit age-key mux, the signed compare and the own-oldest
