@@ -120,3 +120,22 @@ are release 1.0's.
 
 Not run in this record: ``signoff run --release`` on the grade, since it is open; delays in gate-level
 simulation, scan capture and metastability, as for release 1.0.
+
+Repeated at a612d89 (r12)
+-------------------------
+
+``make signoff`` ran again on a clean clone of commit a612d89, which adds the stand-in's own
+configuration and the records, without ``--record``. It took 35 minutes 15 seconds and exited with
+status 0. The record check passed on every version against the committed figures, and the grade's
+final DEF is byte for byte that of r11.
+
+::
+
+    SIGNOFF PASS ct_slice-frozen: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ct_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN ct_slice_1g2 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+        not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PARTIAL ct_slice_1g2_watchdog (not signed off): 4 passed
+    own checks, frozen version      4 passed, 0 failed
+    own checks, ECO version         4 passed, 0 failed
+    own checks, 1.2 GHz grade       4 passed, 0 failed

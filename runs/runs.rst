@@ -243,3 +243,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade
      - 30,321 frozen, 30,611 ECO, 32,068 grade
      - ``r11_grade_signoff.rst``
+   * - r12
+     - a612d89
+     - r11 repeated from a clean checkout, record check passed on all three versions
+     - +80.5 frozen, +39.4 ECO, +31.4 grade
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade
+     - 0.5% frozen, 0.4% grade
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade
+     - 30,321 frozen, 30,611 ECO, 32,068 grade
+     - ``r11_grade_signoff.rst``

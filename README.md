@@ -18,7 +18,7 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 |---|---|---|---|---|---|
 | 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
 | 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | dbbf29b (with the patches in `eco/` and `grade/`) | db57c46 | **not signed off**: SIGNOFF OPEN (r11), see below |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | dbbf29b (with the patches in `eco/` and `grade/`) | db57c46 | **not signed off**: SIGNOFF OPEN (r11, repeated in r12), see below |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -63,8 +63,8 @@ mutant and gate simulation checks pass on the grade (`make check-design-1g2-watc
 | bench and gate simulation | every run passes | pass | pass | open: the reset run ends on the watchdog; every run passes with the longer one |
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - |
 
-The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by run r11.
-The grade's come from run r11 on commit dbbf29b, its coverage and mutant figures from the stand-in run
+The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11
+and r12. The grade's come from run r11 on commit dbbf29b, repeated exactly by r12 on a612d89, its coverage and mutant figures from the stand-in run
 of the same build. Figures from runs that rest on the SRAMs' typical-only timing views (every path
 through a macro) are estimates. The run table and a record of each run are in `runs/`;
 `runs/signoff.csv` holds the recorded figures of the three versions.
