@@ -64,9 +64,9 @@ mutant and gate simulation checks pass on the grade (`make check-design-1g2-watc
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11
-and r12. The grade's come from run r11 on commit dbbf29b, repeated exactly by r12 on a612d89, its coverage and mutant figures from the stand-in run
-of the same build. Figures from runs that rest on the SRAMs' typical-only timing views (every path
-through a macro) are estimates. The run table and a record of each run are in `runs/`;
+and r12. The grade's come from run r11 on commit dbbf29b, whose layout r12 repeated byte for byte on
+a612d89, and its coverage and mutant figures from the stand-in run of the r11 build. Figures from runs
+that rest on the SRAMs' typical-only timing views (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
 `runs/signoff.csv` holds the recorded figures of the three versions.
 
 ## Building and testing
