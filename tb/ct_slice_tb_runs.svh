@@ -924,7 +924,7 @@
       bit error;
       bit completed;
       longint mark;
-      watchdog_edges = 150000;
+      watchdog_edges = 200000;
       start_run();
 
       // A quota access that a reset cuts may still take its slots afterwards, so the slot check is
