@@ -16,7 +16,7 @@ include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2-watchdog early early-1g2 floorplan-check \
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 early early-1g2 floorplan-check \
     floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
@@ -35,12 +35,6 @@ check-design-eco: eco-source
 
 check-design-1g2: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants
-
-# The same group with the bench whose reset run has a longer watchdog (grade/grade.mk)
-GRADE_WATCHDOG_CONFIG = signoff/ct_slice_1g2_watchdog.toml
-
-check-design-1g2-watchdog: $(GRADE_WATCHDOG)/design.json
-	$(SIGNOFF) run $(GRADE_WATCHDOG_CONFIG) -D build=$(GRADE_WATCHDOG) --only design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
@@ -72,7 +66,6 @@ ci:
 	  "equivalence=make equivalence" \
 	  "early=make early" \
 	  "function_1g2=make check-design-1g2" \
-	  "watchdog_1g2=make check-design-1g2-watchdog" \
 	  "place_1g2=make grade-place" \
 	  "floorplan_1g2=make floorplan-check-1g2" \
 	  "equivalence_1g2=make grade-equivalence" \
@@ -99,15 +92,11 @@ own-checks-1g2:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(GRADE_BUILD)/layout CHECKS_DIR=$(GRADE_BUILD)/checks \
 	    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2.mk
 
-# The grade's reset run is open while the bench's watchdog ends it (tb/pending). Its stand-in is the
-# function group and gate simulation with the longer watchdog, on the same RTL and netlists.
-signoff: gds eco-layout handoff grade-handoff $(GRADE_WATCHDOG)/design.json
+signoff: gds eco-layout handoff grade-handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
-	$(SIGNOFF) run $(GRADE_WATCHDOG_CONFIG) -D build=$(GRADE_WATCHDOG) --only bench,gatesim,coverage,mutants \
-	    || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \

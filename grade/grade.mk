@@ -45,23 +45,3 @@ grade-equivalence: grade-place
 
 grade-picture: grade-gds
 	$(GRADE_MAKE) picture
-
-# BENCH WITH A LONGER RESET WATCHDOG
-# The reset run lasts about 146 us of its 100 MHz APB clock, which is 175,000 clk cycles at 833 ps
-# and more than the 150,000 at which the bench's watchdog ends it. This copy of the bench differs
-# in that one number. It stands in for the grade's bench, gate simulation, coverage and mutant
-# checks while the reset run is open, and judges the same netlists through links.
-GRADE_WATCHDOG = $(GRADE_BUILD)/watchdog
-GRADE_WATCHDOG_EDGES = 200000
-
-$(GRADE_WATCHDOG)/design.json: $(GRADE_DESIGN)
-	rm -rf $(GRADE_WATCHDOG)
-	mkdir -p $(GRADE_WATCHDOG)
-	cp -r $(GRADE_SRC)/tb $(GRADE_WATCHDOG)/tb
-	sed -i '/task run_resets/,/endtask/ s/watchdog_edges = 150000;/watchdog_edges = $(GRADE_WATCHDOG_EDGES);/' \
-	    $(GRADE_WATCHDOG)/tb/ct_slice_tb_runs.svh
-	diff $(GRADE_SRC)/tb/ct_slice_tb_runs.svh $(GRADE_WATCHDOG)/tb/ct_slice_tb_runs.svh | grep -c '^>' | grep -qx 1
-	ln -s ../src/tests $(GRADE_WATCHDOG)/tests
-	ln -s ../synth $(GRADE_WATCHDOG)/synth
-	ln -s ../layout $(GRADE_WATCHDOG)/layout
-	sed 's|"$(GRADE_SRC)/tb|"$(GRADE_WATCHDOG)/tb|' $(GRADE_DESIGN) > $@
