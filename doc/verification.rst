@@ -112,9 +112,6 @@ Checks of our own
    * - ``make grade-proofs``
      - each changed module of the grade equals the ECO version's at its outputs
      - a copy of each module with one fault (Speed grade, below)
-   * - reset watchdog copy of the bench
-     - exactly one line differs from the locked bench
-     - the rule run with the old number, which changes no line
 
 Not checked
 -----------
@@ -381,19 +378,17 @@ grade: its files, the vector files and the ECO bench patch may not change.
 Bench at 833 ps
 ~~~~~~~~~~~~~~~
 
-Eleven of the twelve runs pass on the grade's RTL. The reset run fails on the bench's own watchdog,
-which ends it after 150,000 ``clk`` cycles, at 125.1 us. The run is paced by APB accesses on the
-100 MHz ``pclk`` and lasts about 146 us whatever the core clock, which is 147,000 ``clk`` cycles at
-1.0 ns and 175,000 at 833 ps. The same run with the same bench and the ECO version's RTL fails the same
-way at 833 ps, and passes at 1.0 ns, so the miss belongs to the bench and not to the grade. It stands in
-the pending list, and with it the sign-off command's coverage, mutant and gate simulation checks of
-the grade, which need every run to pass.
+Every run of the bench passes on the grade's RTL and on its synthesized and final netlists (run r13).
+The reset run is paced by APB accesses on the 100 MHz ``pclk`` and lasts about 146 us whatever the
+core clock, which is 147,000 ``clk`` cycles at 1.0 ns and 175,000 at 833 ps. The bench ends it after
+200,000 cycles.
 
-The stand-in is a copy of the bench in ``build/1g2/watchdog`` made by ``grade/grade.mk``, whose reset
-run's watchdog is 200,000 cycles and which differs in nothing else. The rule checks that exactly
-one line changed, and it stopped when given the old number, which changes none. ``make check-design-1g2-watchdog`` runs the sign-off command's design, bench, coverage and
-mutant checks with it, and ``make signoff`` adds gate simulation on the grade's synthesized and final
-netlists. CI runs both the locked bench, whose verdict is open for that one run, and the stand-in.
+The bench as first locked for the grade ended that run after 150,000 cycles, at 125.1 us at 833 ps,
+and did so on the ECO version's RTL at 833 ps as well, so the grade was left open on the reset run
+and on the coverage, mutant and gate simulation checks that need every run (runs r11 and r12). Until
+the locked bench took the longer watchdog, a copy of it with only that number changed stood in for
+those four checks. With the locked bench holding the same number, the copy and its make rule were
+taken out, and the grade's four checks come from its own sign-off run.
 
 Module proofs
 ~~~~~~~~~~~~~
@@ -432,7 +427,7 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Figure (sign-off command, bench with the longer reset watchdog)
+   * - Figure (sign-off command, run r13)
      - Grade
    * - ``cycles_per_kop`` (limit 2000)
      - 2000
