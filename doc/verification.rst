@@ -441,6 +441,8 @@ Results
      - 29 of 30
    * - mutants caught, control logic
      - 20 of 20
+   * - bench runs; gate simulation on the synthesized and final netlists
+     - 16 of 16; 24 of 24
 
 The survivor is the initial value of one tenant's one-over bit (tenant 130), the frozen version's
 survivor, for which the argument above holds. The mutant check set two more aside by its own rule in
