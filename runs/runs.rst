@@ -254,3 +254,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade
      - 30,321 frozen, 30,611 ECO, 32,068 grade
      - ``r11_grade_signoff.rst``
+   * - r13
+     - 3c22fc9
+     - three versions from a clean checkout with the locked bench's longer reset watchdog: SIGNOFF PASS on all three, release bars passed on all three
+     - +80.5 frozen, +39.4 ECO, +31.4 grade
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade
+     - 0.5% frozen, 0.4% grade
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade
+     - 30,321 frozen, 30,611 ECO, 32,068 grade
+     - ``r13_release_1_1.rst``
