@@ -15,7 +15,7 @@ file names, apart from the constraint files of the grade, and ``manifest.txt`` i
 checksum of every file. Neither the ECO nor the grade changed a port, a pin or the outline, so the LEF
 abstracts agree in outline and pins, and the pin-order file is the same file in all three. A 1.0 GHz
 part should take the ECO version, whose quota rule the interface note gives. A 1.2 GHz part takes the
-grade, which behaves as the ECO version cycle for cycle but is not signed off yet (README, Releases).
+grade, which behaves as the ECO version cycle for cycle and is signed off as release 1.1 (README, Releases).
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,9 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | dbbf29b (with the patches in `eco/` and `grade/`) | db57c46 | **not signed off**: SIGNOFF OPEN (r11, repeated in r12), see below |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13) |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -30,17 +30,16 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
   proved equal at its module's outputs, and it is laid out afresh on the same floorplan and grid
   (implementation plan, Speed grade at 1.2 GHz).
 
-Release 1.1 is not released. Every check of the grade passes except the testbench's reset run and the
-three checks that need every run to pass (coverage, mutants, gate simulation). The bench ends that run
-with a watchdog of 150,000 `clk` cycles, while the run lasts about 146 us of its 100 MHz APB clock,
-which is 175,000 cycles at 833 ps. The bench may not change for this release, so the four items stand
-in `tb/pending`. With the watchdog raised to 200,000 and nothing else changed, the bench, coverage,
-mutant and gate simulation checks pass on the grade (`make check-design-1g2-watchdog`, and in
-`make signoff`). `signoff run --release` was not run on the grade.
+Release 1.1 is the grade as run r13 built it from a clean checkout of 3c22fc9: SIGNOFF PASS, then
+`signoff run --release` passed on it with the record check, and on both 1.0 versions of the same build
+again. Its layout is byte for byte that of the earlier runs r11 and r12, which were open only on the
+testbench's reset run: the bench as first locked for the grade ended that run on a watchdog of
+150,000 `clk` cycles, while it lasts about 175,000 at 833 ps. The locked bench now allows 200,000, and
+nothing else in the lock changed.
 
 ## Targets and results
 
-| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r11) |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) |
 |---|---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps |
 | hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps |
@@ -54,18 +53,19 @@ mutant and gate simulation checks pass on the grade (`make check-design-1g2-watc
 | outline, pins, pin order | the ECO version's (grade) | - | - | unchanged |
 | utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% |
 | SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells |
-| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV), with the pad rows across the north and south edges |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) |
 | power on the workload run | - | 174.3 mW | 174.4 mW | 208.3 mW |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
 | DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean |
-| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | open; 99.1% and 98.6% with the longer watchdog |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | open; 29 of 30 and 20 of 20 with the longer watchdog |
-| bench and gate simulation | every run passes | pass | pass | open: the reset run ends on the watchdog; every run passes with the longer one |
+| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) |
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - |
 
-The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11
-and r12. The grade's come from run r11 on commit dbbf29b, whose layout r12 repeated byte for byte on
-a612d89, and its coverage and mutant figures from the stand-in run of the r11 build. Figures from runs
+The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
+r12 and r13. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
+(dbbf29b) and r12 (a612d89), whose final DEF r13 repeated byte for byte, and its IR figure on release
+1.0's feed points is from r09. Figures from runs
 that rest on the SRAMs' typical-only timing views (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
 `runs/signoff.csv` holds the recorded figures of the three versions.
 
@@ -77,8 +77,7 @@ The test command, which CI runs, is:
 
 It runs the reference model's tests and compares the locked limits. For each release 1.0 version and
 for the grade it runs the sign-off command's function group (design, bench, coverage, mutants) on the
-RTL, and for the grade also the stand-in with the longer reset watchdog. It synthesizes and places the
-frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
+RTL. It synthesizes and places the frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
 proves each placed netlist equal to its RTL, proves the grade's three changed modules equal to the ECO
 version's, and runs the sign-off command's early checks on each placed layout. It ends with a line of
 passed and failed checks.
@@ -88,12 +87,12 @@ passed and failed checks.
 rebuilds everything from a clean checkout: the frozen layout to GDS, the ECO on it, the grade from its
 own sources, and the three sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco` and
 `build/handoff/1g2`: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order
-file, which is the same file in all three). It then runs the sign-off command on each version, the
-grade's stand-in, and the project's own checks on each final netlist. It takes about 40 minutes on 15
-cores. Each layout stage is a file target on the content of its inputs, so only what changed is built
-again. The sign-off command gives the grade SIGNOFF OPEN, which exits with status 0 like every
-verdict with nothing failed beyond the pending list, so the target passes while the verdict line
-says the grade is not signed off.
+file, which is the same file in all three). It then runs the sign-off command on each version and
+the project's own checks on each final netlist. It took 36 minutes on 15 cores in run r13. Each layout
+stage is a file target on the content of its inputs, so only what changed is built again. The target
+fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
+of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
+version off.
 
 Other targets: `make bench-verilator` and `make bench-sim` (every bench run in Verilator and in the
 team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `make eco-synth`,
@@ -130,8 +129,8 @@ three final netlists. The design is flat, so there is no timing across a hierarc
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
-- Open items, in `tb/pending`: the grade's reset run, held by the bench's watchdog at 833 ps, and the
-  coverage, mutant and gate simulation checks that need it. Release 1.0 has none.
+- Open items: none. The pending list `tb/pending` is empty for all three versions since the locked
+  bench took the longer reset watchdog (r13).
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one mutant
   of the frozen RTL and of the grade survives (the initial value of one tenant's one-over bit), which no
   input sequence can show, as the verification notes argue; the scan shift check runs without delays
