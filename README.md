@@ -65,8 +65,8 @@ nothing else in the lock changed.
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
 r12 and r13. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
 (dbbf29b) and r12 (a612d89), whose final DEF r13 repeated byte for byte, and its IR figure on release
-1.0's feed points is from r09. Figures from runs
-that rest on the SRAMs' typical-only timing views (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
+1.0's feed points is from r09. Figures from runs that rest on the SRAMs' typical-only timing views
+(every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
 `runs/signoff.csv` holds the recorded figures of the three versions.
 
 ## Building and testing
