@@ -40,6 +40,48 @@ grade, which behaves as the ECO version cycle for cycle and is signed off as rel
    * - pin order
      - ``ct_slice.pins``
 
+Response codes
+--------------
+
+The neighbours that take the response stream must handle response code 11, REJECT_TENANT, from the
+metal version of release 1.2 (``ct_slice_1g2s-metal``) on. That version answers an UPDATE, or an INSERT
+that passes its quota step, whose key is present in an entry of another tenant with REJECT_TENANT and
+changes nothing (interface note, Tenant guard). The request's sender should treat it as a refusal, like
+REJECT_QUOTA: the entry keeps its owner's state and action, and no slow-path record follows. The
+versions before it never send code 11 and update such a key whatever its tenant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Version
+     - Sign-off level
+     - Sends REJECT_TENANT (11)
+   * - 1.0
+     - frozen
+     - ``ct_slice-frozen``
+     - no
+   * - 1.0
+     - ECO
+     - ``ct_slice-eco``
+     - no
+   * - 1.1
+     - 1.2 GHz grade
+     - ``ct_slice_1g2``
+     - no
+   * - 1.2
+     - base
+     - ``ct_slice_1g2s-base``
+     - no
+   * - 1.2
+     - metal
+     - ``ct_slice_1g2s-metal``
+     - yes
+
+A LOOKUP of another tenant's key is still HIT in every version, and AGE is unchanged. REJECT_EVENTS
+counts REJECT_TENANT with REJECT_QUOTA and REJECT_FULL, so software that reads it cannot tell the
+three apart there; the response stream can. Ports, pins and the width of ``rsp_status`` do not change.
+
 Clocks and resets
 -----------------
 

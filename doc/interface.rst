@@ -13,6 +13,15 @@ when its ECO setting is on. The 1.2 GHz grade of release 1.1 is seen at its port
 release, in the same cycles, with ``clk`` at up to 1.2 GHz. Everything below that holds for the ECO
 release holds for the grade.
 
+Release 1.2 has two versions of the grade. The base (``ct_slice_1g2s-base``) is the grade laid out
+again with spare cells and is seen at its ports as the grade. The metal version
+(``ct_slice_1g2s-metal``) is the base with one change made in metal alone, the tenant guard: an UPDATE,
+or an INSERT that passes its quota step, whose key is present in an entry of another tenant is refused
+with REJECT_TENANT (see Tenant guard). That is its only difference from the base. The frozen and ECO
+releases, the grade and the base never refuse a request for its tenant. Everything below that holds for
+the ECO release holds for both versions of release 1.2, except where the tenant guard says otherwise.
+The model follows the metal version when its ECO and tenant guard settings are both on.
+
 Ports
 -----
 
@@ -177,7 +186,8 @@ holds one entry: key (144 bits), tenant (8), TCP state (4), timeout epoch (16) a
 valid bit, a reference bit and an age bit. Each bucket has a CLOCK hand, a way number from 0 to WAYS-1.
 A key is present in a bucket when a valid way holds exactly that key, whatever the tenant of the
 request; the tenant is a field of the entry, not part of its key. No key is ever held in two valid
-ways of one bucket.
+ways of one bucket. In the metal version of release 1.2 the entry's tenant decides whether an UPDATE
+or INSERT of a present key may change it (see Tenant guard); it never makes the key absent.
 
 Times are in epochs. ``EPOCH`` is a register that software advances. An entry has expired when its
 timeout epoch lies before EPOCH, that is when the 16-bit difference ``timeout - EPOCH``, read as a signed
@@ -209,7 +219,9 @@ INSERT
    changes, even when the key is present. A tenant exactly at its limit is answered by the rule of the
    release (see Quota rule of each release). Below the limit the steps that follow apply.
 2. Present key. If the key is present, the entry is updated as by UPDATE and the response is UPDATED.
-   A present key never takes a victim, and the count does not change.
+   A present key never takes a victim, and the count does not change. In the metal version of
+   release 1.2, if the entry belongs to another tenant, the response is REJECT_TENANT and nothing
+   changes (see Tenant guard).
 3. Free way. Otherwise the new entry goes into the lowest way that is not valid. The tenant is charged
    and the response is INSERTED.
 4. CLOCK victim. If the bucket is full and holds an entry of an over-quota tenant, the CLOCK sweep
@@ -239,34 +251,49 @@ Quota rule of each release
 An INSERT compares its tenant's count with the tenant's limit as every earlier operation and quota
 access left them, including a charge or credit by the operation in the slot just before.
 
+The ECO release column holds for the grade and the base of release 1.2 as well. The metal version of
+release 1.2 differs from it only for a key present in another tenant's entry.
+
 .. list-table::
    :header-rows: 1
 
    * - Inserting tenant
      - Frozen release
      - ECO release
+     - Metal version of release 1.2
    * - count < limit
      - steps 2 to 6
      - steps 2 to 6
-   * - count = limit, key present
+     - steps 2 to 6; step 2 answers REJECT_TENANT for another tenant's entry
+   * - count = limit, key present in the tenant's own entry
      - REJECT_QUOTA, nothing changes
      - UPDATED, the entry is updated as by UPDATE, the count does not change
+     - UPDATED, the entry is updated as by UPDATE, the count does not change
+   * - count = limit, key present in another tenant's entry
+     - REJECT_QUOTA, nothing changes
+     - UPDATED, the entry is updated as by UPDATE, the count does not change
+     - REJECT_TENANT, nothing changes
    * - count = limit, key absent, the bucket holds an entry of the tenant
      - REJECT_QUOTA, nothing changes
      - INSERTED_EVICT, the tenant's own oldest entry is the victim, the count does not change
+     - INSERTED_EVICT, as in the ECO release
    * - count = limit, key absent, the bucket holds no entry of the tenant
+     - REJECT_QUOTA, nothing changes
      - REJECT_QUOTA, nothing changes
      - REJECT_QUOTA, nothing changes
    * - count > limit
      - REJECT_QUOTA, nothing changes
      - REJECT_QUOTA, nothing changes
+     - REJECT_QUOTA, nothing changes, also for another tenant's key
 
 In the ECO release an insert at the limit never takes a free way or a CLOCK victim, because either would
 charge the tenant past its limit. A bucket that is not full, or that holds entries of over-quota tenants,
 therefore still gives up the tenant's own oldest entry. That entry is chosen as in step 5, by the
 earliest timeout epoch with ties to the lowest way. It goes to the slow path with reason EVICTED, the new
 entry takes its way as for any victim, and the CLOCK hand and the other reference bits do not change.
-A present key is updated even when its entry belongs to another tenant, as in step 2.
+In the ECO release, the grade and the base of release 1.2, a present key is updated even when its
+entry belongs to another tenant, as in step 2. The metal version of release 1.2 refuses it with
+REJECT_TENANT.
 
 UPDATE
 ~~~~~~
@@ -274,6 +301,32 @@ UPDATE
 If the key is present, the entry's TCP state and action are replaced by the request's, its timeout epoch
 is renewed, its reference bit is set, and the response is UPDATED. Otherwise the response is NOT_FOUND.
 The tenant field, the count and the age bit do not change. UPDATE never sends a slow-path record.
+
+Up to the base of release 1.2, UPDATE ignores ``req_tenant`` and updates a present key whatever the
+entry's tenant. In the metal version of release 1.2, an UPDATE whose key is present in an entry of
+another tenant than ``req_tenant`` is answered REJECT_TENANT and changes nothing (see Tenant guard).
+
+Tenant guard
+~~~~~~~~~~~~
+
+The tenant guard exists only in the metal version of release 1.2 (``ct_slice_1g2s-metal``), on top of
+the ECO release's quota rule. The frozen and ECO releases, the grade of release 1.1 and the base of
+release 1.2 (``ct_slice_1g2s-base``) have no guard and never send REJECT_TENANT.
+
+- It applies to an UPDATE, and to an INSERT that passes its quota step (step 1, with the ECO release's
+  rule at the limit), whose key is present in an entry whose tenant differs from ``req_tenant``.
+- Such a request is answered REJECT_TENANT (code 11) and changes nothing: no entry field, no reference
+  or age bit, no CLOCK hand, no count, and no slow-path record is sent.
+- An INSERT from a tenant over its limit is answered REJECT_QUOTA first, as before, whoever owns the
+  key. At the limit, an INSERT of a key present in the tenant's own entry is UPDATED and one of a key
+  present in another tenant's entry is REJECT_TENANT (see Quota rule of each release).
+- An UPDATE or INSERT of a key present in the request tenant's own entry, and one of an absent key, is
+  answered as in the ECO release.
+- LOOKUP and AGE do not change. A LOOKUP of a key present in another tenant's entry is still HIT, with
+  the entry's state and action, and sets its reference and age bits.
+- REJECT_EVENTS counts REJECT_TENANT responses.
+- The order rule of Operations holds: an operation right behind a refused one on the same bucket sees
+  no write from it.
 
 AGE
 ~~~
@@ -311,7 +364,8 @@ Response codes
      - INSERT with a victim (slow-path record EVICTED)
    * - 4
      - UPDATED
-     - UPDATE of a present key, or INSERT of a present key
+     - UPDATE of a present key, or INSERT of a present key (metal version of release 1.2: of a key
+       in the request tenant's own entry)
    * - 5
      - NOT_FOUND
      - UPDATE, key absent
@@ -330,8 +384,14 @@ Response codes
    * - 10
      - AGE_NONE
      - AGE found no expired entry
+   * - 11
+     - REJECT_TENANT
+     - UPDATE, or INSERT past its quota step, of a key present in another tenant's entry; metal
+       version of release 1.2 only (see Tenant guard)
 
-Codes 11 to 15 are never sent. ``rsp_tcp_state`` and ``rsp_action`` are the stored entry's for HIT and
+Codes 12 to 15 are never sent. Code 11 is sent only by the metal version of release 1.2
+(``ct_slice_1g2s-metal``); the frozen and ECO releases, the grade and the base of release 1.2 never
+send it. ``rsp_tcp_state`` and ``rsp_action`` are the stored entry's for HIT and
 zero for every other code.
 
 .. list-table::
@@ -441,7 +501,8 @@ with PSLVERR, reads zero and changes nothing.
      - REJECT_EVENTS
      - RW, write clears
      - 0x0
-     - REJECT_QUOTA and REJECT_FULL responses
+     - REJECT_QUOTA and REJECT_FULL responses, and REJECT_TENANT responses in the metal version of
+       release 1.2
    * - 0x054
      - AGED_EVENTS
      - RW, write clears

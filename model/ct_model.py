@@ -35,6 +35,7 @@ class Status(IntEnum):
     AGED = 8
     RENEWED = 9
     AGE_NONE = 10
+    REJECT_TENANT = 11
 
 
 class Reason(IntEnum):
@@ -72,7 +73,7 @@ EVENT_SOURCES = {
     HIT_EVENTS: {Status.HIT},
     INSERT_EVENTS: {Status.INSERTED, Status.INSERTED_EVICT},
     EVICT_EVENTS: {Status.INSERTED_EVICT},
-    REJECT_EVENTS: {Status.REJECT_QUOTA, Status.REJECT_FULL},
+    REJECT_EVENTS: {Status.REJECT_QUOTA, Status.REJECT_FULL, Status.REJECT_TENANT},
     AGED_EVENTS: {Status.AGED},
 }
 
@@ -95,11 +96,17 @@ class Entry:
 
 
 class CtModel:
-    def __init__(self, ways=10, eco=False):
+    # eco: the quota rule of the ECO release. tenant_guard: on top of it, an UPDATE or an INSERT
+    # past its quota step whose key is held by another tenant is refused with REJECT_TENANT
+    # (release 1.2 metal version).
+    def __init__(self, ways=10, eco=False, tenant_guard=False):
         if not 6 <= ways <= 10:
             raise ValueError(f"WAYS must be 6 to 10, not {ways}")
+        if tenant_guard and not eco:
+            raise ValueError("the tenant guard exists only with the ECO policy")
         self.ways = ways
         self.eco = eco
+        self.tenant_guard = tenant_guard
         self.coverage = Counter()
         self.reset()
 
@@ -155,7 +162,7 @@ class CtModel:
         elif op == Op.INSERT:
             status, response_fields, record = self._insert(state, tenant, action, key)
         elif op == Op.UPDATE:
-            status, response_fields, record = self._update(state, action, key)
+            status, response_fields, record = self._update(state, tenant, action, key)
         else:
             status, response_fields, record = self._age(action & 0xFF)
 
@@ -196,6 +203,10 @@ class CtModel:
         entry.epoch = self._new_timeout()
         entry.ref = True
 
+    # A key held by another tenant is refused before anything is written.
+    def _foreign(self, entry, tenant):
+        return self.tenant_guard and entry.tenant != tenant
+
     @staticmethod
     def _record(reason, entry):
         return (int(reason), entry.tenant, entry.state, entry.action, entry.key)
@@ -226,6 +237,10 @@ class CtModel:
         # present key
         way = self.find(bucket, key)
         if way is not None:
+            if self._foreign(entries[way], tenant):
+                self.coverage["tenant guard insert at limit" if count == limit
+                              else "tenant guard insert"] += 1
+                return Status.REJECT_TENANT, (0, 0), None
             self._renew(entries[way], state, action)
             if count == limit:
                 self.coverage["eco update at limit"] += 1
@@ -300,11 +315,14 @@ class CtModel:
         return oldest
 
     # UPDATE
-    def _update(self, state, action, key):
+    def _update(self, state, tenant, action, key):
         bucket = self.hash(key)
         way = self.find(bucket, key)
         if way is None:
             return Status.NOT_FOUND, (0, 0), None
+        if self._foreign(self.table[bucket][way], tenant):
+            self.coverage["tenant guard update"] += 1
+            return Status.REJECT_TENANT, (0, 0), None
         self._renew(self.table[bucket][way], state, action)
         return Status.UPDATED, (0, 0), None
 

@@ -88,9 +88,25 @@ class VectorWriter:
     def insert(self, key, tenant):
         return self.request(Op.INSERT, self.rng.getrandbits(4), tenant, self.rng.getrandbits(20), key)
 
-    def update(self, key):
-        return self.request(Op.UPDATE, self.rng.getrandbits(4), self.rng.getrandbits(8),
-                            self.rng.getrandbits(20), key)
+    # The tenant of an UPDATE is random. Under the tenant guard a random tenant would nearly always
+    # be refused, so an UPDATE of a present key goes out as the entry's own tenant when own is set
+    # or the random tenant is odd, and a tenant given by the caller goes out as it is. With the
+    # guard off, the draws and the fields are those of the locked files, and own is ignored.
+    def update(self, key, own=False, tenant=None):
+        state = self.rng.getrandbits(4)
+        drawn = self.rng.getrandbits(8)
+        action = self.rng.getrandbits(20)
+        if tenant is None:
+            tenant = drawn
+            owner = self.owner(key)
+            if self.model.tenant_guard and owner is not None and (own or drawn & 1):
+                tenant = owner
+        return self.request(Op.UPDATE, state, tenant, action, key)
+
+    def owner(self, key):
+        bucket = self.model.hash(key)
+        way = self.model.find(bucket, key)
+        return None if way is None else self.model.table[bucket][way].tenant
 
     # Key, tenant, state and the upper action bits are don't-care for AGE, so they are random.
     def age(self, bucket):
@@ -141,7 +157,8 @@ class VectorWriter:
     def summary(self):
         return {
             "requests": self.requests,
-            "status": {status.name: self.status[status.name] for status in Status},
+            "status": {status.name: self.status[status.name] for status in Status
+                       if status != Status.REJECT_TENANT or self.model.tenant_guard},
             "records": {reason.name: self.records[reason.name] for reason in Reason},
             "apb": dict(self.apb),
             "model": {name: count for name, count in sorted(self.model.coverage.items())
@@ -347,7 +364,7 @@ def quota(out):
     resident = out.resident(buckets, lambda entry: entry.tenant == 5)
     out.set_limit(5, model.counts[5])
     out.insert(resident[0].key, 5)
-    out.update(resident[0].key)
+    out.update(resident[0].key, own=True)
     out.lookup(resident[0].key, 5)
     absent = next(flow for bucket in buckets for flow in pools[bucket]
                   if flow.tenant == 5 and model.find(bucket, flow.key) is None)
@@ -378,6 +395,9 @@ def quota(out):
     out.lookup(pools[buckets[2]][0].key, 255)
     out.read_quota((0, 255))
     out.set_limit(0, 0xFFFF)
+
+    if model.tenant_guard:
+        tenant_guard(out, buckets, tenants)
 
     # flush keeps limits
     out.set_limit(6, 3)
@@ -416,6 +436,49 @@ def quota(out):
     out.read_events()
 
 
+# TENANT GUARD
+# Another tenant's present key, refused at, over and below the limit. Each refusal is followed on
+# the same bucket by an operation that must see no write from it: a LOOKUP that reads the old state
+# and action, and an AGE that finds the entry expired.
+def tenant_guard(out, buckets, tenants):
+    model = out.model
+    tenant = max(tenants, key=lambda tenant: (model.counts[tenant], tenant))
+    entry = out.resident(buckets, lambda entry: entry.tenant != tenant)[0]
+    key = entry.key
+    bucket = model.hash(key)
+
+    # at the limit
+    out.set_limit(tenant, model.counts[tenant])
+    out.insert(key, tenant)
+    out.lookup(key, tenant)
+    out.update(key, tenant=tenant)
+    out.lookup(key, entry.tenant)
+    own = out.resident([bucket], lambda entry: entry.tenant == tenant)
+    if own:
+        out.insert(own[0].key, tenant)
+
+    # over the limit
+    out.set_limit(tenant, max(model.counts[tenant], 1) - 1)
+    out.insert(key, tenant)
+    out.lookup(key, tenant)
+
+    # below the limit, then the owner's update goes through
+    out.set_limit(tenant, model.counts[tenant] + 1)
+    out.insert(key, tenant)
+    out.update(key, own=True)
+    out.lookup(key, tenant)
+    out.read_quota((tenant, entry.tenant))
+
+    # a refusal renews nothing
+    out.write(EPOCH, (entry.epoch + 1) & EPOCH_MASK)
+    out.update(key, tenant=tenant)
+    out.insert(key, tenant)
+    out.age_until_none(bucket)
+    out.read_quota((tenant, entry.tenant))
+    out.set_limit(tenant, 0xFFFF)
+    out.read_events()
+
+
 # SCENARIO AGE
 def age(out):
     model = out.model
@@ -442,9 +505,9 @@ def age(out):
     out.write(EPOCH, 0x0200)
     out.insert(keys[bucket][0], 2)
     out.insert(keys[bucket][1], 2)
-    out.update(keys[bucket][0])
+    out.update(keys[bucket][0], own=True)
     out.lookup(keys[bucket][1], 2)
-    out.update(keys[bucket][1])
+    out.update(keys[bucket][1], own=True)
     out.write(EPOCH, 0x0211)
     out.age_until_none(bucket)
     out.write(EPOCH, 0x0222)
@@ -477,8 +540,8 @@ def age(out):
     for way, key in enumerate(keys[bucket][:model.ways]):
         out.write(EPOCH, (0xFFF0 + 3 * way) & EPOCH_MASK)
         out.insert(key, 4)
-    out.update(keys[bucket][2])
-    out.update(keys[bucket][3])
+    out.update(keys[bucket][2], own=True)
+    out.update(keys[bucket][3], own=True)
     for key in keys[bucket][model.ways:model.ways + 6]:
         out.insert(key, 4)
     out.insert(keys[bucket][model.ways + 6], 5)
@@ -536,8 +599,8 @@ def age(out):
 SCENARIOS = {"basic": basic, "quota": quota, "age": age}
 
 
-def generate(scenario, seed, ways=10, eco=False, name=None):
-    model = CtModel(ways=ways, eco=eco)
+def generate(scenario, seed, ways=10, eco=False, name=None, tenant_guard=False):
+    model = CtModel(ways=ways, eco=eco, tenant_guard=tenant_guard)
     out = VectorWriter(model, random.Random(seed))
     SCENARIOS[scenario](out)
 
@@ -549,9 +612,11 @@ def generate(scenario, seed, ways=10, eco=False, name=None):
         options += f" --ways {ways}"
     if eco:
         options += " --eco"
+    if tenant_guard:
+        options += " --tenant-guard"
     header = [
         f"# generator model/make_vectors.py, scenario {scenario}, seed {seed}, WAYS {ways}, "
-        f"{'ECO' if eco else 'frozen'} policy",
+        f"{'ECO' if eco else 'frozen'} policy{', tenant guard' if tenant_guard else ''}",
         f"# python3 model/make_vectors.py {options} --out tests/cases/{name}",
     ]
     return "\n".join(header + out.lines + ["E"]) + "\n", out.summary()
@@ -565,13 +630,17 @@ def main():
                         help="defaults to the name of the output file")
     parser.add_argument("--ways", type=int, default=10)
     parser.add_argument("--eco", action="store_true", help="insert policy after the ECO")
+    parser.add_argument("--tenant-guard", action="store_true",
+                        help="refuse updates of another tenant's key (release 1.2 metal); needs --eco")
     args = parser.parse_args()
+    if args.tenant_guard and not args.eco:
+        parser.error("--tenant-guard needs --eco")
 
     scenario = args.scenario or args.out.stem
     if scenario not in SCENARIOS:
         parser.error(f"no scenario named {scenario}; give --scenario")
 
-    text, summary = generate(scenario, args.seed, args.ways, args.eco, args.out.name)
+    text, summary = generate(scenario, args.seed, args.ways, args.eco, args.out.name, args.tenant_guard)
     args.out.write_text(text)
     print(json.dumps({"file": str(args.out), **summary}, indent=1))
     return 0

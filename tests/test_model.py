@@ -248,6 +248,166 @@ def test_eco_at_limit_takes_own_oldest():
     assert insert(eco, 3, keys[4])[0][0] == Status.REJECT_QUOTA
 
 
+# TENANT GUARD
+def guarded_pair(ways=10):
+    plain = CtModel(ways=ways, eco=True)
+    guarded = CtModel(ways=ways, eco=True, tenant_guard=True)
+    return plain, guarded
+
+
+def snapshot(model, bucket):
+    return ([vars(entry).copy() for entry in model.table[bucket]], list(model.hands), list(model.counts),
+            dict(model.events))
+
+
+def assert_refused(model, op, tenant, key, bucket, state=0xE, action=0xEEEEE):
+    before = snapshot(model, bucket)
+    response, record = model.request(op, state, tenant, action, key)
+    assert (response, record) == ((Status.REJECT_TENANT, 0, 0), None)
+    entries, hands, counts, events = snapshot(model, bucket)
+    assert (entries, hands, counts) == before[:3]
+    assert events[REJECT_EVENTS] == before[3][REJECT_EVENTS] + 1
+    assert {address: count for address, count in events.items() if address != REJECT_EVENTS} == \
+        {address: count for address, count in before[3].items() if address != REJECT_EVENTS}
+
+
+def test_tenant_guard_needs_eco():
+    with pytest.raises(ValueError):
+        CtModel(tenant_guard=True)
+    with pytest.raises(ValueError):
+        generate("basic", 1, tenant_guard=True)
+    assert Status.REJECT_TENANT == 11
+    assert not CtModel(eco=True).tenant_guard
+
+
+def test_tenant_guard_update():
+    model = CtModel(eco=True, tenant_guard=True)
+    bucket, keys = bucket_keys(model, 2)
+    insert(model, 1, keys[0], 0x2, 0x00111)
+    insert(model, 2, keys[1], 0x3, 0x00222)
+
+    assert_refused(model, Op.UPDATE, 2, keys[0], bucket)
+    assert model.coverage["tenant guard update"] == 1
+    assert model.request(Op.LOOKUP, 0, 2, 0, keys[0])[0] == (Status.HIT, 0x2, 0x00111)
+
+    # own key and absent key as before
+    assert model.request(Op.UPDATE, 0x7, 1, 0x54321, keys[0]) == ((Status.UPDATED, 0, 0), None)
+    assert model.request(Op.LOOKUP, 0, 1, 0, keys[0])[0] == (Status.HIT, 0x7, 0x54321)
+    assert model.request(Op.UPDATE, 0x7, 1, 0, keys[0] ^ 1)[0][0] == Status.NOT_FOUND
+
+
+def test_tenant_guard_insert_below_at_and_over_limit():
+    model = CtModel(eco=True, tenant_guard=True)
+    bucket, keys = bucket_keys(model, 3)
+    insert(model, 1, keys[0], 0x2, 0x00111)
+    insert(model, 2, keys[1], 0x3, 0x00222)
+    insert(model, 2, keys[2], 0x4, 0x00333)
+
+    # below the limit
+    set_limit(model, 2, 5)
+    assert_refused(model, Op.INSERT, 2, keys[0], bucket)
+    assert model.coverage["tenant guard insert"] == 1
+
+    # at the limit: another tenant's key is refused, the tenant's own is updated
+    set_limit(model, 2, 2)
+    assert_refused(model, Op.INSERT, 2, keys[0], bucket)
+    assert model.coverage["tenant guard insert at limit"] == 1
+    assert insert(model, 2, keys[1], 0x9, 0x00999) == ((Status.UPDATED, 0, 0), None)
+    assert model.request(Op.LOOKUP, 0, 2, 0, keys[1])[0] == (Status.HIT, 0x9, 0x00999)
+    assert model.counts[2] == 2
+
+    # over the limit: the quota step answers first
+    set_limit(model, 2, 1)
+    rejects = model.events[REJECT_EVENTS]
+    assert insert(model, 2, keys[0]) == ((Status.REJECT_QUOTA, 0, 0), None)
+    assert insert(model, 2, keys[1]) == ((Status.REJECT_QUOTA, 0, 0), None)
+    assert model.events[REJECT_EVENTS] == rejects + 2
+    assert model.request(Op.LOOKUP, 0, 1, 0, keys[0])[0] == (Status.HIT, 0x2, 0x00111)
+    assert (model.counts[1], model.counts[2]) == (1, 2)
+
+
+def test_tenant_guard_own_present_key_still_updated():
+    plain, guarded = guarded_pair()
+    bucket, keys = bucket_keys(guarded, 1)
+    for model in (plain, guarded):
+        insert(model, 4, keys[0], 0x1, 0x00100)
+        assert insert(model, 4, keys[0], 0x5, 0x00500) == ((Status.UPDATED, 0, 0), None)
+        assert model.request(Op.UPDATE, 0x6, 4, 0x00600, keys[0]) == ((Status.UPDATED, 0, 0), None)
+    assert snapshot(plain, bucket) == snapshot(guarded, bucket)
+
+
+def test_tenant_guard_refusal_changes_nothing():
+    model = CtModel(ways=8, eco=True, tenant_guard=True)
+    bucket, keys = bucket_keys(model, 8)
+    model.apb_write(TIMEOUT, 0x10)
+    fill(model, (1, 2, 1, 2, 1, 2, 1, 2), keys)
+    entries = model.table[bucket]
+    model.hands[bucket] = 5
+    entries[2].ref = False
+    entries[2].age = True
+    entries[4].ref = False
+    set_limit(model, 1, 0)                  # tenant 1 over quota, its entries CLOCK candidates
+    model.apb_write(EPOCH, 0x0011)          # every entry expired
+
+    assert_refused(model, Op.UPDATE, 2, keys[2], bucket)
+    assert_refused(model, Op.INSERT, 2, keys[4], bucket)
+    assert_refused(model, Op.INSERT, 3, keys[4], bucket)
+    assert_refused(model, Op.UPDATE, 1, keys[3], bucket)
+
+    # the next operations on the bucket see the table as it was
+    assert model.request(Op.AGE, 0, 0, bucket, 0) == ((Status.AGED, 0, 0),
+                                                       (Reason.AGED, 1, 1, 0x100, keys[0]))
+    assert model.request(Op.AGE, 0, 0, bucket, 0) == ((Status.AGED, 0, 0),
+                                                       (Reason.AGED, 2, 1, 0x100, keys[1]))
+    assert model.request(Op.AGE, 0, 0, bucket, 0)[0][0] == Status.RENEWED
+    assert entries[2].ref is False
+
+
+def test_tenant_guard_lookup_and_age_unchanged():
+    plain, guarded = guarded_pair()
+    bucket, keys = bucket_keys(guarded, 2)
+    for model in (plain, guarded):
+        model.apb_write(TIMEOUT, 0x10)
+        insert(model, 1, keys[0], 0x2, 0x00111)
+        insert(model, 1, keys[1], 0x3, 0x00222)
+        assert model.request(Op.LOOKUP, 0, 9, 0, keys[0]) == ((Status.HIT, 0x2, 0x00111), None)
+        model.apb_write(EPOCH, 0x0011)
+        assert model.request(Op.AGE, 0, 7, bucket, keys[1])[0][0] == Status.RENEWED
+        assert model.request(Op.AGE, 0, 7, bucket, keys[0])[0][0] == Status.AGED
+        assert model.request(Op.AGE, 0, 7, bucket, keys[0])[0][0] == Status.AGE_NONE
+    assert snapshot(plain, bucket) == snapshot(guarded, bucket)
+    assert plain.coverage == guarded.coverage
+
+
+def test_tenant_guard_off_keeps_cross_tenant_updates():
+    for model in (CtModel(eco=True), CtModel()):
+        bucket, keys = bucket_keys(model, 1)
+        insert(model, 1, keys[0], 0x2, 0x00111)
+        assert model.request(Op.UPDATE, 0x7, 2, 0x00777, keys[0]) == ((Status.UPDATED, 0, 0), None)
+        assert insert(model, 3, keys[0], 0x8, 0x00888) == ((Status.UPDATED, 0, 0), None)
+        assert model.request(Op.LOOKUP, 0, 1, 0, keys[0])[0] == (Status.HIT, 0x8, 0x00888)
+        assert model.table[bucket][0].tenant == 1
+        assert model.counts[1:4] == [1, 0, 0]
+        assert model.events[REJECT_EVENTS] == 0
+        assert "REJECT_TENANT" not in model.coverage
+
+
+@pytest.mark.parametrize("scenario, seed", [("basic", 1), ("quota", 2), ("age", 3)])
+def test_tenant_guard_vectors(scenario, seed):
+    text, summary = generate(scenario, seed, 10, True, f"{scenario}.vec", tenant_guard=True)
+    lines = text.splitlines()
+    assert lines[0].endswith(f"scenario {scenario}, seed {seed}, WAYS 10, ECO policy, tenant guard")
+    assert lines[1] == (f"# python3 model/make_vectors.py --seed {seed} --eco --tenant-guard "
+                        f"--out tests/cases/{scenario}.vec")
+    assert summary["status"]["REJECT_TENANT"] > 0
+    assert summary["status"]["UPDATED"] > 0
+    body = lines[2:]
+    assert body == replay([line for line in body if line[0] in "RWQ"], 10, True, True)
+
+    unguarded = generate(scenario, seed, 10, True, f"{scenario}.vec")[1]
+    assert "REJECT_TENANT" not in unguarded["status"]
+
+
 # VECTOR FILES
 LINE_FORMATS = {
     "R": r"R [0-3] [0-9a-f] [0-9a-f]{2} [0-9a-f]{5} [0-9a-f]{36}",
@@ -259,8 +419,8 @@ LINE_FORMATS = {
 }
 
 
-def replay(lines, ways, eco):
-    model = CtModel(ways=ways, eco=eco)
+def replay(lines, ways, eco, tenant_guard=False):
+    model = CtModel(ways=ways, eco=eco, tenant_guard=tenant_guard)
     expected = []
     for line in lines:
         fields = line.split()
@@ -292,11 +452,13 @@ def test_vector_file(path):
     assert body[-1] == "E" and body.count("E") == 1
     assert sum(line.startswith("R") for line in body) <= 3000
 
-    found = re.search(r"scenario (\w+), seed (\d+), WAYS (\d+), (frozen|ECO) policy", header[0])
-    scenario, seed, ways, policy = found.groups()
+    found = re.search(r"scenario (\w+), seed (\d+), WAYS (\d+), (frozen|ECO) policy(, tenant guard)?",
+                      header[0])
+    scenario, seed, ways, policy, guard = found.groups()
     eco = policy == "ECO"
-    assert body == replay([line for line in body if line[0] in "RWQ"], int(ways), eco)
-    assert generate(scenario, int(seed), int(ways), eco, path.name)[0] == text
+    guard = guard is not None
+    assert body == replay([line for line in body if line[0] in "RWQ"], int(ways), eco, guard)
+    assert generate(scenario, int(seed), int(ways), eco, path.name, tenant_guard=guard)[0] == text
 
 
 def test_vector_files_present():
