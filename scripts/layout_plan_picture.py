@@ -16,6 +16,8 @@ ORIENTATIONS = {
 REGISTER_MASTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_INSTANCE = re.compile(r"^(clkbuf|clkload)_")  # buffers and dummy loads of the clock tree
 CLOCK_MASTER = re.compile(r"^ICG")
+SPARE_INSTANCE = re.compile(r"^spare_(\d+)_")
+CLUSTER_MARK_UM = 10.0
 STRAP_LAYER = re.compile(r"^M(\d+)$")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
@@ -29,6 +31,8 @@ STYLES = {
     "strap": ((30, 0), "#bbb2e0", "#bbb2e0", 1, 1),
     "grid": ((31, 0), "#5b4ba8", "#5b4ba8", 1, 1),
     "pin": ((40, 0), "#c0392b", "#c0392b", 0, 0),
+    "spare": ((41, 0), "#d1187a", "#d1187a", 0, 0),
+    "cluster": ((42, 0), "#ffffff", "#d1187a", 1, 2),
     "core": ((50, 0), "#ffffff", "#808080", 1, 1),
     "die": ((51, 0), "#ffffff", "#202020", 1, 2),
     "legend": ((60, 0), "#202020", "#202020", 0, 0),
@@ -182,7 +186,7 @@ def text_region(text, dbu, height, vertical=False):
 
 
 # PLAN LAYOUT
-def build_plan(design, masters, label_height, pin_length, pin_width, legend_height):
+def build_plan(design, masters, label_height, pin_length, pin_width, legend_height, spares=False):
     layout = db.Layout()
     layout.dbu = 1.0 / design["units"]
     top = layout.create_cell("ct_slice_plan")
@@ -196,9 +200,14 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
         core += row
     top.shapes(index["core"]).insert(core)
 
+    clusters = {}
     for instance, master, box in design["cells"]:
         kind = masters[master]["class"]
-        if kind.startswith("BLOCK"):
+        spare = SPARE_INSTANCE.match(instance) if spares else None
+        if spare:
+            top.shapes(index["spare"]).insert(box)
+            clusters.setdefault(spare.group(1), []).append(box.center())
+        elif kind.startswith("BLOCK"):
             top.shapes(index["macro"]).insert(box)
             label = macro_label(instance, master)
             text = text_region(label, layout.dbu, label_height)
@@ -217,6 +226,13 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
 
     for kind, edge in design["straps"]:
         top.shapes(index[kind]).insert(edge)
+
+    # Each spare cluster gets a square about the centre of its cells.
+    half_mark = round(CLUSTER_MARK_UM * um / 2)
+    for points in clusters.values():
+        x = round(sum(point.x for point in points) / len(points))
+        y = round(sum(point.y for point in points) / len(points))
+        top.shapes(index["cluster"]).insert(db.Box(x - half_mark, y - half_mark, x + half_mark, y + half_mark))
 
     # Pins are drawn as ticks outside the die edge they sit on, because their own shapes are far
     # smaller than a pixel.
@@ -243,7 +259,8 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
     swatch = round(legend_height * um)
     x = die.left
     y = die.bottom - length - 3 * swatch
-    for kind, caption in LEGEND:
+    legend = LEGEND + ([("spare", "spare cell"), ("cluster", "spare cluster")] if spares else [])
+    for kind, caption in legend:
         if kind in ("strap", "grid"):
             top.shapes(index[kind]).insert(db.Edge(x, y + swatch // 2, x + swatch, y + swatch // 2))
             top.shapes(index[kind]).insert(db.Edge(x + swatch // 2, y, x + swatch // 2, y + swatch))
@@ -265,7 +282,8 @@ def render(layout, top, image, width):
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for name in ("strap", "logic", "register", "clock", "macro", "label", "grid", "pin", "core", "die", "legend"):
+    for name in ("strap", "logic", "register", "clock", "macro", "label", "grid", "pin", "spare", "cluster", "core",
+                 "die", "legend"):
         (layer, datatype), fill, frame, dither, line = STYLES[name]
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layer}/{datatype}@1"
@@ -300,13 +318,14 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1100)
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells and their clusters")
     args = parser.parse_args()
 
     lefs = [path for entry in args.lef for path in entry.split()]
     masters, sites = read_lef(lefs)
     design = read_def(args.design, masters, sites)
     layout, top = build_plan(design, masters, label_height=2.4, pin_length=4.0, pin_width=0.3,
-                             legend_height=3.5)
+                             legend_height=3.5, spares=args.spares)
     render(layout, top, args.out, args.width)
     note_source(args.out, os.path.basename(args.design))
 

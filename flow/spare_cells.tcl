@@ -1,0 +1,180 @@
+# SPARE CELLS
+# Clusters of spare gates and scan flops are created after global placement, ahead of scan
+# stitching, so that a later change can be made in the metal layers alone. Gates have their inputs
+# tied low and their outputs open, and are dont_touch. Flops are scan flops on clk with D tied low;
+# they stay free for the tree builder and join the chains like any other flop.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
+
+# Clusters alternate between XOR and XNOR.
+set cluster_cells {
+    inv0 INVx1 inv1 INVx1 buf BUFx2 nand2 NAND2x1 nand3 NAND3x1 nor2 NOR2x1 nor3 NOR3x1
+    ao22 AO22x1 oai22 OAI22x1 xor XOR2x1 hold HB1xp67 flop0 SDFHx1 flop1 SDFHx1
+}
+
+# LOGIC CELL SITES
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master isEndCap]} continue
+    if {[string match TAPCELL* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend logic [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+puts "spare cells: [llength $logic] placed logic cells"
+
+proc nearest {centers x y} {
+    set best 1e18
+    foreach center $centers {
+        lassign $center cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best} { set best $distance }
+    }
+    return $best
+}
+
+# CLUSTER CENTRES
+# One cluster sits at the registers of each group that a change is most likely to touch (names as
+# the netlist escapes them). The rest are chosen greedily on a grid of bins, each where it brings
+# the most logic cells within reach, until every logic cell is.
+set centers {}
+set groups {}
+for {set way 0} {$way < 10} {incr way} {
+    lappend groups [list "g_way\\\[$way\\\].u_way.key_match" "g_way\\\[$way\\\].u_way.own_tenant"]
+}
+lappend groups {u_select.select_code u_select.select_write_} {u_forward.forward_} {u_write.event_} \
+    {u_quota.access_ u_quota.credit_} {u_request_in.in_} {u_rsp_queue.out_}
+foreach patterns $groups {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        foreach prefix $patterns {
+            if {[string first $prefix $name] == 0} {
+                lassign [$inst getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} { error "spare cells: no register matches $patterns" }
+    lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set group_count [llength $centers]
+
+set bin [expr {$::env(SPARE_BIN_UM) * $dbu}]
+set bins [dict create]
+foreach site $logic {
+    lassign $site x y
+    dict incr bins [list [expr {int($x / $bin)}] [expr {int($y / $bin)}]]
+}
+proc bin_centre {key bin} {
+    lassign $key i j
+    return [list [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}]]
+}
+# A bin counts as within reach when its farthest corner is.
+set inner [expr {$reach - $bin * 0.71}]
+set uncovered [dict create]
+dict for {key count} $bins {
+    lassign [bin_centre $key $bin] x y
+    if {[nearest $centers $x $y] > $inner} { dict set uncovered $key $count }
+}
+set neighbours [dict create]
+dict for {key count} $bins {
+    lassign [bin_centre $key $bin] x y
+    set near {}
+    dict for {other count} $bins {
+        lassign [bin_centre $other $bin] ox oy
+        if {hypot($x - $ox, $y - $oy) <= $inner} { lappend near $other }
+    }
+    dict set neighbours $key $near
+}
+while {[dict size $uncovered] > 0} {
+    set best_gain 0
+    dict for {key near} $neighbours {
+        set gain 0
+        foreach other $near {
+            if {[dict exists $uncovered $other]} { incr gain [dict get $uncovered $other] }
+        }
+        if {$gain > $best_gain} {
+            set best_gain $gain
+            set best $key
+        }
+    }
+    foreach other [dict get $neighbours $best] { dict unset uncovered $other }
+    lassign [bin_centre $best $bin] x y
+    lappend centers [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+set worst 0
+foreach site $logic {
+    lassign $site x y
+    set distance [nearest $centers $x $y]
+    if {$distance > $worst} { set worst $distance }
+}
+puts [format "spare cells: %d clusters (%d at register groups), every logic cell within %.1f um" \
+    [llength $centers] $group_count [expr {$worst / $dbu}]]
+
+# CREATE
+# Cells of a cluster are laid out in two rows about its centre, and detailed placement makes them
+# legal. One tie cell per cluster holds every input low.
+set clock_net [[$block findBTerm clk] getNet]
+set scan_en [[$block findBTerm scan_en] getNet]
+set row_height [[$db findMaster INVx1_ASAP7_75t_L] getHeight]
+set report [open $::env(SPARE_REPORT) w]
+puts $report "# cluster x_um y_um cells"
+set index 0
+foreach center $centers {
+    lassign $center cx cy
+    set prefix [format "spare_%02d" $index]
+    set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${prefix}_tie]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    [$tie findITerm L] connect $tie_net
+    set cells [list $tie]
+    foreach {role cell} $cluster_cells {
+        if {$role eq "xor" && $index % 2} {
+            set role xnor
+            set cell XNOR2x1
+        }
+        set master [$db findMaster ${cell}_ASAP7_75t_L]
+        if {$master eq "NULL"} { error "spare cells: no master $cell" }
+        set inst [odb::dbInst_create $block $master ${prefix}_$role]
+        if {[string match SDFH* $cell]} {
+            [$inst findITerm D] connect $tie_net
+            [$inst findITerm CLK] connect $clock_net
+            [$inst findITerm SE] connect $scan_en
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+            }
+        }
+        lappend cells $inst
+    }
+
+    set width 0
+    foreach inst $cells { incr width [[$inst getMaster] getWidth] }
+    set x [expr {$cx - $width / 4}]
+    set start $x
+    set y $cy
+    foreach inst $cells {
+        if {$x - $start > $width / 2} {
+            set x $start
+            set y [expr {$cy - $row_height}]
+        }
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        $inst setPlacementStatus PLACED
+        if {![string match SDFH* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    $tie_net setDoNotTouch 1
+    puts $report [format "%s %.2f %.2f %d" $prefix [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [llength $cells]]
+    incr index
+}
+close $report
+puts "spare cells: [expr {$index * ([llength $cluster_cells] / 2 + 1)}] cells in $index clusters"
