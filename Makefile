@@ -12,11 +12,12 @@ include flow/flow.mk
 include eco/eco_layout.mk
 include grade/grade.mk
 include grade/proofs.mk
+include metal/metal.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 early early-1g2 floorplan-check \
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s early early-1g2 floorplan-check \
     floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
@@ -35,6 +36,9 @@ check-design-eco: eco-source
 
 check-design-1g2: grade-source
 	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants
+
+check-design-1g2s: metal-source
+	$(SIGNOFF) run $(SPARE_CONFIG) -D variant=metal --only lock,design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
@@ -70,7 +74,8 @@ ci:
 	  "floorplan_1g2=make floorplan-check-1g2" \
 	  "equivalence_1g2=make grade-equivalence" \
 	  "proofs_1g2=make grade-proofs" \
-	  "early_1g2=make early-1g2"
+	  "early_1g2=make early-1g2" \
+	  "function_1g2s=make check-design-1g2s"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
@@ -92,17 +97,40 @@ own-checks-1g2:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(GRADE_BUILD)/layout CHECKS_DIR=$(GRADE_BUILD)/checks \
 	    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2.mk
 
-signoff: gds eco-layout handoff grade-handoff
+# The release 1.2 versions' own checks add the spare report, which fails when a logic cell is out of
+# reach of every cluster.
+own-checks-1g2s-base:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(SPARE_BUILD)/layout CHECKS_DIR=$(SPARE_BUILD)/checks \
+	    RTL_FILES="$(GRADE_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2s.mk
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_BUILD)/layout/ct_slice.def
+
+own-checks-1g2s-metal:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(SPARE_BUILD)/metal/layout \
+	    CHECKS_DIR=$(SPARE_BUILD)/metal/checks RTL_FILES="$(METAL_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2s.mk
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_BUILD)/metal/layout/ct_slice.def
+
+.PHONY: own-checks-1g2s-base own-checks-1g2s-metal spare-report
+spare-report:
+	$(PYTHON) scripts/report_spares.py $(SPARE_REPORT_DEF) \
+	    --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
+
+signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(SPARE_CONFIG) -D variant=metal $(SIGNOFF_FLAGS) || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
 	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	echo "own checks, 1.2 GHz grade"; \
 	$(MAKE) --no-print-directory own-checks-1g2 || failed=1; \
+	echo "own checks, release 1.2 base"; \
+	$(MAKE) --no-print-directory own-checks-1g2s-base || failed=1; \
+	echo "own checks, release 1.2 metal version"; \
+	$(MAKE) --no-print-directory own-checks-1g2s-metal || failed=1; \
 	exit $$failed
 
 # README PICTURE
