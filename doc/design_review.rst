@@ -326,3 +326,54 @@ We worked each change through the cases that the first review and the ECO review
   records in the same cycles (``test=backpressure``, ``ct_queue`` proof).
 - **Slow-path places.** The place count and ``req_ready`` are the same functions of the pop
   (``ct_request_in`` proof, ``test=backpressure``).
+
+Spare cells and metal-only change review
+----------------------------------------
+
+One reader, with the requirements, the release 1.2 plan, the grade's limits, the specification, the
+select and write RTL and the grade's records, looked for faults in ordinary operation, at limits and
+mode changes, and against the budgets. The reader found the tenant guard sound in the pipeline, since
+REJECT_TENANT only ever replaces UPDATED, which charges, credits and records nothing. Each row gives
+the answer in this project and the run or test that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 54
+
+   * - #
+     - Finding
+     - Severity
+     - Answer, and the run or test
+   * - S-1
+     - The locked vector files expect updates of another tenant's key to succeed, and the bench has
+       its twelve runs.
+     - serious
+     - The change's copy plays vector files that the model writes with its tenant guard setting
+       (45, 19 and 52 refusals in the basic, quota and age files), and the directed test
+       ``tenant_guard`` joins the quota run entry. The function group passes on the change's RTL
+       (r15).
+   * - S-2
+     - The change in series with the select stage has no margin that a metal change could recover.
+     - serious
+     - The owner term is registered in a spare flop beside the select stage and gates the write
+       enables and the code one cycle later. The trial on the base missed setup on the owner term's
+       own chain in three spare plans (-452, -346 and -320.6 ps at SS, r14), so the metal version is
+       not signed off. The select stage itself keeps its margin.
+   * - S-3
+     - Spare flops off the chains fail the scan shift check.
+     - moderate
+     - Spare flops are scan flops created ahead of stitching and lie on the chains. The scan shift
+       check runs on the base and on the metal version (r15).
+   * - S-4
+     - The router moves unchanged nets and clock trunks, where hold is +2.0 ps.
+     - moderate
+     - Every net that the patch does not touch is held as special wiring while the touched nets are
+       routed, and only their wiring is spliced into the base's DEF. 153 nets are rerouted and no
+       other net differs from the base's DEF (r14, r15). Hold at FF is the base's.
+   * - S-5
+     - A free-running spare register does not hold through the slot as the select registers do.
+     - moderate
+     - The owner register holds by a path on its D built from a spare OAI22 on ``op_valid``, and the
+       RTL writes it as a select register behind the same clock gate. The directed test sends
+       operations back to back on one bucket after a refusal; the equivalence checks compare the
+       layout with the change's RTL (r15).

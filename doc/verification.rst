@@ -453,3 +453,38 @@ run on the grade's final netlist in ``make signoff``.
 
 Not run for the grade: extra mutant draws, gate-level simulation with delays, scan capture and
 metastability, as for release 1.0.
+
+Release 1.2
+-----------
+
+The base (``ct_slice_1g2s-base``) has the grade's RTL and runs the locked bench unchanged, with the
+spare flops on the chains for the scan shift check.
+
+The metal version's copy (``build/1g2s/metal/src``) is the grade's copy with the change's RTL and bench
+patches. Its scoreboard has the tenant guard, and its vector files are written by the model with the
+tenant guard setting: the locked files hold 174 updates of another tenant's key (47 by INSERT), each of
+which is REJECT_TENANT now. The model's UPDATE takes the entry's own tenant about half the time when
+the setting is on, so that successful updates stay in the files, and the quota scenario gains a block
+that tries another tenant's key below, at and over the limit, each refusal followed on its bucket by a
+LOOKUP and AGE. The files hold 45, 19 and 52 refusals (basic, quota, age).
+
+The directed test ``tenant_guard`` runs in the quota run entry, so the bench keeps its twelve runs. It
+covers another tenant's key by UPDATE and by INSERT below, at and over the limit, the tenant's own key
+still UPDATED at the limit, a LOOKUP of another tenant's key still HIT, a LOOKUP, UPDATE or INSERT of the
+same key in the slot right after a refusal, a CLOCK sweep and an AGE right behind refusals (no
+reference bit set, the entry still expired), quota counts, and REJECT_EVENTS read back exactly. Four
+checks of the ECO runs that expected UPDATED on another tenant's key now expect REJECT_TENANT. The
+twelve runs take about 4 s in Verilator.
+
+The test was seen to fail: on the grade's RTL without the change it stops at its first case (UPDATE
+answered UPDATED), and the vectors run fails at the first refusal of ``basic.vec``. Seven faults of the
+guard planted by hand in copies of the RTL (a write not gated, REJECT_EVENTS not counting, REJECT_TENANT
+ahead of REJECT_QUOTA, the guard on LOOKUP, the guard on UPDATE only, the code left as UPDATED) each
+failed it.
+
+Results of the sign-off command's function group on the change's RTL (``make check-design-1g2s``, run
+r15): bench 16 of 16 runs, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283), mutants 30 of
+30 and 20 of 20. One drawn mutant lay in the guard (a code bit stuck at 1), and it was caught.
+The random runs of the workload and table runs now refuse most of their updates of present keys, since
+their tenants are drawn at random; successful updates are exercised by the vector files and the directed
+tests.
