@@ -78,6 +78,10 @@ foreach inst $flops {
 }
 regsub {_ASAP7_75t_L$} [[$owner getMaster] getName] {} owner_cell
 dict set spares $owner_cell [lsearch -all -inline -not -exact [dict get $spares $owner_cell] $owner]
+# It takes the name of the change's register, so that the equivalence checks pair the two.
+set spare_name [$owner getName]
+$owner rename {u_select.select_foreign$_DFF_P_}
+puts $report "owner register $spare_name renamed [$owner getName]"
 dict set signals owner [[$owner findITerm QN] getNet]
 dict set places owner [location $owner]
 

@@ -12,3 +12,4 @@ gds = "$build/metal/layout/ct_slice.gds"
 start = "$build/layout/ct_slice.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
+
