@@ -2,9 +2,9 @@
 include flow/config_1g2.mk
 
 # PLACEMENT
-# Spare clusters go in after global placement, ahead of scan stitching, about 2% of the placed logic
-# cells. A bin of 4 um counts as served when its farthest corner is within the reach, which puts every
-# logic cell of the global placement within 25 um of a cluster.
+# Spare clusters go in after global placement, ahead of scan stitching. A bin of 4 um counts as served
+# when its farthest corner is within the reach, which puts every logic cell of the global placement,
+# and every macro and block pin, within about 25 um of a cluster.
 export POST_GLOBAL_PLACE_TCL = flow/spare_place.tcl
 export SPARE_REACH_UM = 27
 export SPARE_BIN_UM = 4

@@ -9,9 +9,11 @@ set dbu [$block getDbUnitsPerMicron]
 set reach [expr {$::env(SPARE_REACH_UM) * $dbu}]
 
 # Clusters alternate between XOR and XNOR.
+# Drives are a step above the smallest where the kit has one, since a spare cannot be resized once it
+# is used, and one flop is of the larger size, for a register with several loads.
 set cluster_cells {
-    inv0 INVx1 inv1 INVx1 buf BUFx2 nand2 NAND2x1 nand3 NAND3x1 nor2 NOR2x1 nor3 NOR3x1
-    ao22 AO22x1 oai22 OAI22x1 xor XOR2x1 hold HB1xp67 flop0 SDFHx1 flop1 SDFHx1
+    inv0 INVx2 inv1 INVx2 buf BUFx4 nand2 NAND2x1 nand3 NAND3x1 nor2 NOR2x1 nor3 NOR3x1
+    ao22 AO22x2 oa21 OA21x2 oai22 OAI22x1 xor XOR2x1 hold HB1xp67 flop0 SDFHx2 flop1 SDFHx1
 }
 
 # LOGIC CELL SITES
@@ -23,7 +25,25 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend logic [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
-puts "spare cells: [llength $logic] placed logic cells"
+# Hold, clock and port buffers come later and gather at the macros' pins and the block's own pins, so
+# each of those counts as a logic cell too.
+set macro_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} continue
+    set box [$bterm getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    incr macro_pins
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        set box [$iterm getBBox]
+        lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        incr macro_pins
+    }
+}
+puts "spare cells: [expr {[llength $logic] - $macro_pins}] placed logic cells, $macro_pins macro and block pins"
 
 proc nearest {centers x y} {
     set best 1e18
@@ -42,10 +62,11 @@ proc nearest {centers x y} {
 set centers {}
 set groups {}
 for {set way 0} {$way < 10} {incr way} {
-    lappend groups [list "g_way\\\[$way\\\].u_way.key_match" "g_way\\\[$way\\\].u_way.own_tenant"]
+    lappend groups [list "g_way\\\[$way\\\].u_way.key_match"] [list "g_way\\\[$way\\\].u_way.own_tenant"]
 }
-lappend groups {u_select.select_code u_select.select_write_} {u_forward.forward_} {u_write.event_} \
-    {u_quota.access_ u_quota.credit_} {u_request_in.in_} {u_rsp_queue.out_}
+lappend groups {u_select.select_code u_select.select_write_} {u_select.select_} {u_bucket_state.bucket_status}
+lappend groups {u_forward.forward_key_way u_forward.forward_info_way} {u_forward.forward_match u_forward.forward_own}
+lappend groups {u_forward.op_} {u_write.event_} {u_quota.access_ u_quota.credit_} {u_request_in.in_} {u_rsp_queue.out_}
 foreach patterns $groups {
     set sum_x 0
     set sum_y 0

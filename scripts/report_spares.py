@@ -30,7 +30,8 @@ def main():
     parser = argparse.ArgumentParser(description="Report the spare cells of a final DEF.")
     parser.add_argument("def_file", type=Path)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
-    parser.add_argument("--reach", type=float, default=25.0, help="largest distance to a cluster, in um")
+    # About 25 um, with a tenth more for the buffers that the tree and repairs add after the spares.
+    parser.add_argument("--reach", type=float, default=27.5, help="largest distance to a cluster, in um")
     args = parser.parse_args()
 
     text = args.def_file.read_text()
