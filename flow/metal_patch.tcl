@@ -89,33 +89,47 @@ dict set places owner [location $owner]
 # name function inputs. The owner term T is a hit on a way held by another tenant, in an UPDATE or
 # INSERT. The refusal r = T & ~code[1], since REJECT_QUOTA is the one code with bit 1 set that can
 # follow such a hit. REJECT_QUOTA writes nothing, so T alone gates the write enables. The owner
-# register stores ~T, so its QN gives T. Outputs to the select registers' loads are complements, as
-# the QN pins were.
-# The forwarded match and owner reach all ten ways through a buffer each, so that their registers,
-# which also feed the select stage, take one load more.
+# register stores T, as the change's register does, so that the equivalence checks pair the two, and
+# an inverter on its QN gives T back. Outputs to the select registers' loads are complements, as the
+# QN pins were.
+# The registers that the patch reads also start the select stage, so each takes only a short stub:
+# a gate is anchored beside the register it reads, and a register that no such gate serves is read
+# through a buffer beside it. The forwarded match and owner reach the ten ways through a buffer each.
 set gates {}
+set anchors [dict create]
 lappend gates {nforward_match_ways BUF nforward_match}
 lappend gates {nforward_own_ways BUF nforward_own}
+dict set anchors nforward_match_ways nforward_match
+dict set anchors nforward_own_ways nforward_own
 for {set way 0} {$way < 10} {incr way} {
+    lappend gates [list nkey_match_tap$way BUF nkey_match$way]
+    lappend gates [list nown_tenant_tap$way BUF nown_tenant$way]
     lappend gates [list forward_key$way INV nforward_key$way]
     lappend gates [list forward_info$way INV nforward_info$way]
-    lappend gates [list nmatch$way AO22 forward_key$way nforward_match_ways nforward_key$way nkey_match$way]
-    lappend gates [list owned$way OAI22 nforward_info$way nforward_own_ways forward_info$way nown_tenant$way]
+    lappend gates [list nmatch$way AO22 forward_key$way nforward_match_ways nforward_key$way nkey_match_tap$way]
+    lappend gates [list owned$way OAI22 nforward_info$way nforward_own_ways forward_info$way nown_tenant_tap$way]
     lappend gates [list foreign$way NOR3 nvalid$way nmatch$way owned$way]
+    dict set anchors nkey_match_tap$way nkey_match$way
+    dict set anchors nown_tenant_tap$way nown_tenant$way
+    dict set anchors forward_key$way nforward_key$way
+    dict set anchors nmatch$way nforward_key$way
+    dict set anchors forward_info$way nforward_info$way
+    dict set anchors owned$way nforward_info$way
+    dict set anchors foreign$way nvalid$way
 }
 lappend gates {none_low NOR3 foreign0 foreign1 foreign2}
 lappend gates {none_middle NOR3 foreign3 foreign4 foreign5}
 lappend gates {none_high NOR3 foreign6 foreign7 foreign8}
 lappend gates {any_low NAND3 none_low none_middle none_high}
-lappend gates {none NOR2 any_low foreign9}
-lappend gates {nchange XNOR2 nop_operation1 nop_operation0}
-lappend gates {owner_term NOR2 none nchange}
+lappend gates {change XOR2 nop_operation1 nop_operation0}
+lappend gates {owner_term OA21 any_low foreign9 change}
 lappend gates {op_valid INV nop_valid}
-lappend gates {owner_next OAI22 nop_valid owner_term op_valid owner}
-lappend gates {nrefused NAND2 owner ncode1}
+lappend gates {owner_true INV owner}
+lappend gates {owner_next AO22 op_valid owner_term nop_valid owner_true}
+lappend gates {nrefused NAND2 owner_true ncode1}
 lappend gates {refused INV nrefused}
-lappend gates {nguarded_write_info OR2 nwrite_info owner}
-lappend gates {nguarded_write_status OR2 nwrite_status owner}
+lappend gates {nguarded_write_info OR2 nwrite_info owner_true}
+lappend gates {nguarded_write_status OR2 nwrite_status owner_true}
 lappend gates {nguarded_code3 AND2 ncode3 nrefused}
 lappend gates {nguarded_code2 OR2 ncode2 refused}
 lappend gates {nguarded_code1 AND2 ncode1 nrefused}
@@ -126,13 +140,14 @@ lappend gates {guarded_reject_next OR2 reject_next reject_event}
 # Each function by the spares that serve it, with the pin order of its inputs. Pins left out stay on
 # the tie net, so AO22 with its second pair low is an AND.
 set serving {
-    BUF   {{BUFx4 {A 0}} {BUFx2 {A 0}} {HB1xp67 {A 0}}}
+    BUF   {{BUFx4 {A 0}} {BUFx2 {A 0}} {HB1xp67 {A 0}} {AO22x2 {A1 0 A2 0}}}
     INV   {{INVx2 {A 0}} {INVx1 {A 0}} {NAND2x1 {A 0 B 0}} {NOR2x1 {A 0 B 0}}}
     NOR2  {{NOR2x1 {A 0 B 1}} {NOR3x1 {A 0 B 1 C 1}}}
     NOR3  {{NOR3x1 {A 0 B 1 C 2}}}
     NAND2 {{NAND2x1 {A 0 B 1}} {NAND3x1 {A 0 B 1 C 1}} {OAI22x1 {A1 0 A2 0 B1 1 B2 1}}}
     NAND3 {{NAND3x1 {A 0 B 1 C 2}}}
-    XNOR2 {{XNOR2x1 {A 0 B 1}}}
+    XOR2  {{XOR2x1 {A 0 B 1}}}
+    OA21  {{OA21x2 {A1 0 A2 1 B 2}}}
     AO22  {{AO22x2 {A1 0 A2 1 B1 2 B2 3}} {AO22x1 {A1 0 A2 1 B1 2 B2 3}}}
     OAI22 {{OAI22x1 {A1 0 A2 1 B1 2 B2 3}}}
     AND2  {{AO22x2 {A1 0 A2 1}} {AO22x1 {A1 0 A2 1}}}
@@ -167,7 +182,9 @@ foreach gate $gates {
     }
     set target_x [expr {$sum_x / [llength $inputs]}]
     set target_y [expr {$sum_y / [llength $inputs]}]
-    if {$front} {
+    if {[dict exists $anchors $name]} {
+        lassign [dict get $places [dict get $anchors $name]] target_x target_y
+    } elseif {$front} {
         set target_x [expr {($target_x + $pull * $owner_x) / (1 + $pull)}]
         set target_y [expr {($target_y + $pull * $owner_y) / (1 + $pull)}]
     }

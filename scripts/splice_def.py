@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-NET_START = re.compile(r"^\s*- (\S+)")
+NET_START = re.compile(r"^\s*- (\S+)", re.M)
 
 
 # NETS SECTION
@@ -28,6 +28,42 @@ def read_nets(path):
     if name is not None:
         raise SystemExit(f"{path}: net {name} does not end")
     return lines[:start], entries, lines[end:]
+
+
+def components(lines):
+    start = next(i for i, line in enumerate(lines) if re.match(r"^COMPONENTS \d+ ;", line))
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END COMPONENTS"))
+    return start, end
+
+
+def placements(lines):
+    text = "".join(lines)
+    return sorted(re.sub(r"^\s*- \S+", "-", entry.strip()) for entry in text.split(";") if entry.strip())
+
+
+def entries_by_name(lines):
+    text = "".join(lines)
+    found = {}
+    for entry in text.split(";"):
+        name = NET_START.search(entry)
+        if name:
+            found[name.group(1)] = re.sub(r"^\s*- \S+", "-", entry.strip())
+    return found
+
+
+def swap_components(head, routed):
+    routed_lines = routed.read_text().splitlines(keepends=True)
+    start, end = components(head)
+    routed_start, routed_end = components(routed_lines)
+    if placements(head[start + 1:end]) != placements(routed_lines[routed_start + 1:routed_end]):
+        raise SystemExit(f"{routed}: the components differ from the base's in more than their names")
+    base = entries_by_name(head[start + 1:end])
+    after = entries_by_name(routed_lines[routed_start + 1:routed_end])
+    gone = {base[name]: name for name in base if name not in after}
+    renames = {gone[after[name]]: name for name in after if name not in base}
+    for old, new in renames.items():
+        print(f"component {old} renamed {new}")
+    return head[:start] + routed_lines[routed_start:routed_end] + head[end:], renames
 
 
 def main():
@@ -60,6 +96,16 @@ def main():
     stray = [name for name in routed if name not in touched and name not in base]
     if stray:
         raise SystemExit(f"nets in {args.routed} that are neither touched nor in the base: {stray[:5]}")
+
+    # The components come from the routed DEF, which may rename a spare that the change uses. Names
+    # aside, they must be the base's cells in the base's places.
+    head, renames = swap_components(head, args.routed)
+    for name, entry in spliced.items():
+        if name not in touched and renames:
+            text = "".join(entry)
+            for old, new in renames.items():
+                text = text.replace(f"( {old} ", f"( {new} ")
+            spliced[name] = text.splitlines(keepends=True)
 
     with args.out.open("w") as out:
         out.writelines(head)
