@@ -56,7 +56,7 @@ floorplan-check-1g2: grade-place
 FLOORPLAN_CONFIG ?= flow/config.mk
 
 final-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG)
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG) --stage routed
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -107,11 +107,12 @@ own-checks-1g2s-base:
 own-checks-1g2s-metal:
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(SPARE_BUILD)/metal/layout \
 	    CHECKS_DIR=$(SPARE_BUILD)/metal/checks RTL_FILES="$(METAL_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2s.mk
-	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_BUILD)/metal/layout/ct_slice.def
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_BUILD)/metal/layout/ct_slice.def \
+	    SPARE_REPORT_ARGS="--patch $(SPARE_BUILD)/pnr/reports/asap7/ct_slice/metal/patch.txt"
 
 .PHONY: own-checks-1g2s-base own-checks-1g2s-metal spare-report
 spare-report:
-	$(PYTHON) scripts/report_spares.py $(SPARE_REPORT_DEF) \
+	$(PYTHON) scripts/report_spares.py $(SPARE_REPORT_DEF) $(SPARE_REPORT_ARGS) \
 	    --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
 
 signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff

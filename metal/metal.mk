@@ -104,7 +104,9 @@ $(METAL_LAYOUT_DIR)/ct_slice.gds: $(LAYOUT_DIR)/ct_slice.gds $(STAMP_DIR)/metal.
 	    $(PNR_EXE) -exit flow/write_layout.tcl
 	$(REPORT_ENV) DB_FILE=$(METAL_PNR_RESULTS)/6_final.odb REPORT_STAGE=final SPEF_SLOW=$(METAL_PNR_RESULTS)/6_final.spef \
 	    SPEF_FAST=$(METAL_PNR_RESULTS)/6_final.spef $(PNR_EXE) -exit flow/report_timing.tcl > $(METAL_PNR_REPORTS)/final_timing.txt
-	cp $(LAYOUT_DIR)/scan_chains.txt $(METAL_LAYOUT_DIR)/scan_chains.txt
+	read old new <<< "$$(awk '/^owner register .* renamed / { print $$3, $$5 }' $(METAL_PNR_REPORTS)/patch.txt)"; \
+	awk -v old="$$old" -v new="$$new" '$$NF == old { $$NF = new } { print }' $(LAYOUT_DIR)/scan_chains.txt \
+	    > $(METAL_LAYOUT_DIR)/scan_chains.txt
 	cp $(METAL_PNR_RESULTS)/6_final.gds $@
 
 # HAND-OFF VIEWS

@@ -32,7 +32,15 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     # About 25 um, with a tenth more for the buffers that the tree and repairs add after the spares.
     parser.add_argument("--reach", type=float, default=27.5, help="largest distance to a cluster, in um")
+    parser.add_argument("--patch", type=Path, help="a metal change's patch report, which names renamed spares")
     args = parser.parse_args()
+
+    spare_names = {}
+    if args.patch:
+        for line in args.patch.read_text().splitlines():
+            found = re.match(r"^owner register (\S+) renamed (\S+)$", line)
+            if found:
+                spare_names[found.group(2)] = found.group(1)
 
     text = args.def_file.read_text()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -71,7 +79,8 @@ def main():
     for name, master, x, y in components:
         width, height = sizes[master]
         centre = (x + width / 2, y + height / 2)
-        found = SPARE.match(name)
+        renamed = name in spare_names
+        found = SPARE.match(spare_names.get(name, name))
         if found:
             cluster, role = found.groups()
             clusters[cluster].append(centre)
@@ -82,7 +91,7 @@ def main():
             cell = master.replace("_ASAP7_75t_L", "")
             spare_types[cell] += 1
             gate_used = not cell.startswith("SDFH") and name in driving
-            flop_used = cell.startswith("SDFH") and name not in tied
+            flop_used = cell.startswith("SDFH") and (renamed or name not in tied)
             if gate_used or flop_used:
                 used_types[cell] += 1
         elif master.startswith("fake"):
