@@ -356,9 +356,11 @@ the answer in this project and the run or test that shows it.
      - The change in series with the select stage has no margin that a metal change could recover.
      - serious
      - The owner term is registered in a spare flop beside the select stage and gates the write
-       enables and the code one cycle later. The trial on the base missed setup on the owner term's
-       own chain in three spare plans (-452, -346 and -320.6 ps at SS, r14), so the metal version is
-       not signed off. The select stage itself keeps its margin.
+       enables and the code one cycle later. The trial on the base candidates (r14) missed setup on the
+       owner term's chain by up to 452 ps while its gates sat far apart, and then loaded the select
+       stage through the registers' wires; with the gates drawn together and a short stub at each
+       register, the chain met with about 190 ps to spare and the select stage kept its margin. Setup
+       at SS on the metal version is in the README (r15).
    * - S-3
      - Spare flops off the chains fail the scan shift check.
      - moderate
@@ -368,8 +370,8 @@ the answer in this project and the run or test that shows it.
      - The router moves unchanged nets and clock trunks, where hold is +2.0 ps.
      - moderate
      - Every net that the patch does not touch is held as special wiring while the touched nets are
-       routed, and only their wiring is spliced into the base's DEF. 153 nets are rerouted and no
-       other net differs from the base's DEF (r14, r15). Hold at FF is the base's.
+       routed, and only their wiring is spliced into the base's DEF. 183 nets are rerouted and no
+       other net differs from the base's DEF (r15). Hold at FF on the metal version is in the README.
    * - S-5
      - A free-running spare register does not hold through the slot as the select registers do.
      - moderate

@@ -94,79 +94,86 @@ Metal-only change: tenant guard (release 1.2)
 
 Release 1.2 gives the 1.2 GHz grade a tape-out base with spare cells (``ct_slice_1g2s-base``) and
 makes the tenant guard on it in metal alone (``ct_slice_1g2s-metal``). The interface note gives the
-rule, and the design review lists the findings S-1 to S-5 with their answers.
+rule, and the design review lists the findings S-1 to S-5 with their answers. Run r14 records the spare
+plans and the trials of the patch, and r15 the sign-off of both versions.
 
 Spare cells
 -----------
 
 ``flow/spare_cells.tcl`` runs after global placement, ahead of scan stitching. It puts one cluster at
-the registers of each group that a change is most likely to touch (the match and owner registers of
-each way, the select, forwarding and event registers, the quota access registers and the port
-registers), then adds clusters on a grid of 4 um bins, each where it serves the most logic cells,
-until every logic cell of the global placement is within reach. Each cluster holds 13 spares and a
-tie cell:
+each group of registers that a change is most likely to read: the match and owner registers of each way
+(a cluster each, since they lie apart), the bucket status, the forwarding registers, the operation
+registers, the select registers, the event registers, the quota access registers and the port
+registers. It then adds clusters on a grid of 4 um bins, each where it serves the most logic cells and
+macro or block pins, until all are within reach. The macro and block pins stand for the hold, clock
+and port buffers that come after the spares. Each cluster holds 14 spares and a tie cell:
 
-- two INVx1, a BUFx2, NAND2x1, NAND3x1, NOR2x1, NOR3x1, AO22x1, OAI22x1, XOR2x1 or XNOR2x1 (in turn),
-  and a hold delay cell HB1xp67, all with their inputs on the tie cell and their outputs open, and
+- INVx2 (two), BUFx4, NAND2x1, NAND3x1, NOR2x1, NOR3x1, AO22x2, OA21x2, OAI22x1, XOR2x1 or XNOR2x1 (in
+  turn) and the hold delay cell HB1xp67, with their inputs on the tie cell and their outputs open, and
   ``dont_touch``;
-- two SDFHx1 scan flops on ``clk`` with D tied low, left free for the tree builder and stitched into
-  the chains like every other flop.
+- an SDFHx2 and an SDFHx1 scan flop on ``clk`` with D tied low, left free for the tree builder and
+  stitched into the chains like every other flop.
 
-``scripts/report_spares.py`` reports the spares by type, the clusters, the largest distance from a
-placed logic cell to a cluster and the utilization with and without the spares.
+``scripts/report_spares.py`` reports the spares by type and in use, the clusters, the largest distance
+from a placed logic cell to a cluster and the utilization with and without the spares, and fails above
+27.5 um (about 25 um, with a tenth for the buffers that come later).
 
 Change
 ------
 
-- ``metal/ct_slice_1g2s.rtl.patch`` registers the owner term (a hit on a valid way of another tenant,
-  in an UPDATE or INSERT) beside the select stage, with the select registers' enable. One cycle later
-  the term gates the write enables, and with bit 1 of the code clear it sets REJECT_TENANT and counts
-  a reject event. The cycle count does not change.
+- ``metal/ct_slice_1g2s.rtl.patch`` registers the owner term T (a hit on a valid way of another tenant,
+  in an UPDATE or INSERT) beside the select stage, with the select registers' enable. One cycle later T
+  gates the write enables, and with bit 1 of the code clear it sets REJECT_TENANT and counts a reject
+  event. REJECT_QUOTA, the one other code that can follow such a hit, writes nothing. The cycle count
+  does not change.
 - ``metal/ct_slice_1g2s.bench.patch`` gives the scoreboard the rule and adds the directed test
   ``tenant_guard`` to the quota run. The copy's vector files are written by the model with the tenant
   guard setting (``metal/metal_source.py``).
-- ``make metal-layout`` runs ``flow/metal_eco.tcl`` on the base's final database. ``flow/metal_patch.tcl``
-  builds the patch from free spares, each gate taking the nearest spare that can serve its function,
-  and reports every spare used and every net cut or made. Every other net is made special with its
-  wiring as special wires, the touched nets are routed on M2 to M5, and ``scripts/splice_def.py``
-  puts their wiring into the base's final DEF. The flow's finish then runs on it as the variant
-  ``metal``.
+- ``make metal-layout`` runs ``flow/metal_eco.tcl`` on the base's final database.
+  ``flow/metal_patch.tcl`` builds the patch from free spares and reports every spare used and every net
+  cut or made. Every other net is then made special, with its wiring as special wires, so that the
+  router sees it as fixed, and the touched nets are routed on M2 to M5. ``scripts/splice_def.py`` puts
+  their wiring into the base's final DEF, and the flow's finish runs on the result as the variant
+  ``metal``. Where the held wiring leaves a routing violation, the stage names the spares beside it and
+  makes the patch again without them, up to three times.
 
-The patch uses 71 spares: 10 inverter pairs, 10 AO22, 10 OAI22 and 10 NOR3 for the per-way term, a
-NOR3, NAND3 and NOR2 tree, an XNOR2 for the operation, the owner flop with an OAI22 hold path, and
-eight gates at the select registers' outputs. It cuts the functional loads of ``select_write_info``,
-``select_write_status`` and the four code bits over to gated nets, and the D input of
-``u_write.event_reject``. 153 nets are routed again; no other net differs from the base's DEF. The
-touched nets' old wiring lay on M1 to M7, so the masks M1 to M7 and V1 to V6 change, and V7, M8, V8
-and M9 are held by the frozen check.
+The registers that the patch reads also start the select stage, whose margin is a few picoseconds. Each
+of them therefore takes only a short stub: the gate that reads it is anchored beside it, or it is read
+through a spare buffer beside it. The gates behind those are drawn halfway towards the owner flop, so
+that the chain does not zigzag between clusters.
 
-Timing
-------
+Per way, the patch takes two buffers (match and owner registers), two inverters (forwarding registers),
+an AO22 for the match, an OAI22 for the owner and a NOR3 for the way's term. A NOR3, NAND3 and OA21 tree
+with an XOR2 of the operation gives T. The owner flop is the spare SDFHx2 nearest the select registers,
+renamed to the change's register (``u_select.select_foreign``); it stores T and holds it through an AO22
+on ``op_valid``, and an inverter gives T to the gates at the select registers' outputs. Those cut the
+functional loads of ``select_write_info``, ``select_write_status`` and the four code bits over to gated
+nets, and the D input of ``u_write.event_reject`` over to an OR with the refusal.
 
-The owner term's chain takes eight spare gates from the forwarding and way registers to the owner
-flop. Fixed-size spares in clusters about 30 um apart drive 10 to 17 fF of wire each and take 80 to
-150 ps apiece at SS, so the chain misses setup. Three spare plans were tried (run r14):
+What it touched
+---------------
+
+Figures from run r15 (the stage's report and the sign-off command's frozen check).
 
 .. list-table::
    :header-rows: 1
 
-   * - Spare plan
-     - Worst setup at SS (flow)
-     - Where
-   * - base a, drive x1, nearest spare to the inputs
-     - -452.2 ps
-     - ``u_forward.forward_match`` to the owner flop (forward match at 690 ps slew, 19 loads)
-   * - base b, drive x2, buffered forward taps, write enables gated by the owner term alone
-     - -346.2 ps
-     - ``u_forward.forward_key_way[8]`` to the owner flop
-   * - base a, the same patch, each gate drawn halfway to the owner flop
-     - -320.6 ps
-     - ``u_forward.forward_key_way[6]`` to the owner flop, and -226.9 ps from ``select_code[1]`` to
-       ``u_write.event_reject``
+   * - Figure
+     - Value
+   * - spares used
+     - 91 of 910
+   * - nets routed again
+     - 183 (no other net differs from the base's DEF)
+   * - cells added, removed, moved
+     - 0 (one spare renamed)
+   * - masks changed
+     - M1 to M7 and V1 to V6, since the touched nets' old wiring reached M7
+   * - masks held
+     - V7, M8, V8 and M9, with every cell, fill and the outline, pins and pin order
 
-Base b left hold buffers at the macros' pins 35.7 um from the nearest cluster, and a third base that
-also counted the macros' pins when it placed the clusters lost 47 ps of its own setup, so base a
-stands as the release 1.2 base. The metal version is therefore not signed off; its slack stays on the
-pending list with the best figure. A base whose clusters beside the select stage hold wider gates
-(four-input NOR and AOI, larger drives) and sit closer together would shorten the chain to four or
-five levels; that is a new base and a new release.
+Timing
+------
+
+The trial on the base (r14) showed the owner term's chain closing with about 190 ps to spare once its
+gates sat close together, and the select stage keeping its margin once the registers carried only short
+stubs. The sign-off figures of both versions are in the README's targets table.
