@@ -164,10 +164,11 @@ Figures from run r15 (the stage's report and the sign-off command's frozen check
      - 91 of 910
    * - nets routed again
      - 183 (no other net differs from the base's DEF)
-   * - cells added, removed, moved
-     - 0 (one spare renamed)
+   * - cells added, removed, resized, moved
+     - 1, 1, 0, 0: the owner flop under its new name
    * - masks changed
-     - M1 to M7 and V1 to V6, since the touched nets' old wiring reached M7
+     - M2 to M7 and the via cells of V1 to V6 (whose landing shapes on M1 the frozen check counts), since
+       the touched nets' old wiring reached M7
    * - masks held
      - V7, M8, V8 and M9, with every cell, fill and the outline, pins and pin order
 
@@ -176,4 +177,5 @@ Timing
 
 The trial on the base (r14) showed the owner term's chain closing with about 190 ps to spare once its
 gates sat close together, and the select stage keeping its margin once the registers carried only short
-stubs. The sign-off figures of both versions are in the README's targets table.
+stubs. In sign-off (r15) the metal version has +19.1 ps of setup at SS, as the base, with its worst path
+on an APB crossing register, and +8.4 ps of hold at FF at a request input against the base's +8.7 ps.

@@ -16,6 +16,11 @@ checksum of every file. Neither the ECO nor the grade changed a port, a pin or t
 abstracts agree in outline and pins, and the pin-order file is the same file in all three. A 1.0 GHz
 part should take the ECO version, whose quota rule the interface note gives. A 1.2 GHz part takes the
 grade, which behaves as the ECO version cycle for cycle and is signed off as release 1.1 (README, Releases).
+``make spare-handoff`` and ``make metal-handoff`` build the sets of release 1.2 under
+``build/handoff/1g2s-base/`` and ``build/handoff/1g2s-metal/``, with the grade's file names, outline,
+pins and pin order. The base behaves as the grade and holds spare cells for later metal changes; the
+metal version adds the tenant guard, whose response code 11 the neighbours must handle (see Response
+codes). The release 1.2 versions are fed at the grade's points (``flow/ct_slice_1g2.feeds.toml``).
 
 .. list-table::
    :header-rows: 1

@@ -482,9 +482,13 @@ guard planted by hand in copies of the RTL (a write not gated, REJECT_EVENTS not
 ahead of REJECT_QUOTA, the guard on LOOKUP, the guard on UPDATE only, the code left as UPDATED) each
 failed it.
 
-Results of the sign-off command's function group on the change's RTL (``make check-design-1g2s``, run
-r15): bench 16 of 16 runs, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283), mutants 30 of
-30 and 20 of 20. One drawn mutant lay in the guard (a code bit stuck at 1), and it was caught.
+Results of the sign-off command on the change's RTL and the metal version's netlists (run r15): bench
+16 of 16 runs, gate simulation 24 of 24, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283),
+mutants 29 of 30 and 20 of 20. The survivor is the initial value of tenant 130's one-over bit, as in the
+frozen version and the grade. An earlier draw on the first form of the change's RTL, whose write enables
+were gated by the refusal, caught all 30, with one mutant in the guard (a code bit stuck at 1). The base
+runs the locked bench with the grade's figures: 16 of 16 runs, 24 of 24, 99.1% (647 of 653) and 98.6%
+(277 of 281), 29 of 30 and 20 of 20.
 The random runs of the workload and table runs now refuse most of their updates of present keys, since
 their tenants are drawn at random; successful updates are exercised by the vector files and the directed
 tests.

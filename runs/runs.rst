@@ -265,3 +265,25 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade
      - 30,321 frozen, 30,611 ECO, 32,068 grade
      - ``r13_release_1_1.rst``
+   * - r14
+     - 25f5152
+     - release 1.2 trials: six spare plans laid out to GDS and the tenant guard routed on them (flow timing)
+     - +15.6 base h, +4.6 metal h (flow); -452.2 to -35.9 in the earlier trials
+     - 0 on h
+     - +11.1 base h, +11.2 metal h (flow)
+     - -
+     - 0
+     - -
+     - 35,934 logic and 910 spares on h
+     - ``r14_spare_plan.rst``
+   * - r15
+     - 2db5e11
+     - five versions from a clean checkout: SIGNOFF PASS on all five, release bars on both release 1.2 versions
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal
+     - -
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal (spares included)
+     - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal
+     - ``r15_release_1_2.rst``

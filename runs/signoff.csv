@@ -47,3 +47,35 @@ ct_slice_1g2,setup_slack_ns,0.031357
 ct_slice_1g2,synth_cells,25793
 ct_slice_1g2,timed_endpoints,28984
 ct_slice_1g2,wire_length_um,523262
+ct_slice_1g2s-base,bench_cycles_per_kop,2000
+ct_slice_1g2s-base,bench_fairness_deviation_pct,12
+ct_slice_1g2s-base,bench_hit_latency_cycles,6
+ct_slice_1g2s-base,cell_area_um2,5426.43
+ct_slice_1g2s-base,core_area_um2,50266.4
+ct_slice_1g2s-base,die_area_um2,52262.2
+ct_slice_1g2s-base,excepted_endpoints,352
+ct_slice_1g2s-base,exceptions,20
+ct_slice_1g2s-base,hold_slack_ns,0.008667
+ct_slice_1g2s-base,max_delays_ns,0.833
+ct_slice_1g2s-base,period_ns,0.833
+ct_slice_1g2s-base,power_mw,209.193
+ct_slice_1g2s-base,setup_slack_ns,0.019135
+ct_slice_1g2s-base,synth_cells,25793
+ct_slice_1g2s-base,timed_endpoints,29244
+ct_slice_1g2s-base,wire_length_um,524950
+ct_slice_1g2s-metal,bench_cycles_per_kop,2000
+ct_slice_1g2s-metal,bench_fairness_deviation_pct,12
+ct_slice_1g2s-metal,bench_hit_latency_cycles,6
+ct_slice_1g2s-metal,cell_area_um2,5426.43
+ct_slice_1g2s-metal,core_area_um2,50266.4
+ct_slice_1g2s-metal,die_area_um2,52262.2
+ct_slice_1g2s-metal,excepted_endpoints,352
+ct_slice_1g2s-metal,exceptions,20
+ct_slice_1g2s-metal,hold_slack_ns,0.008427
+ct_slice_1g2s-metal,max_delays_ns,0.833
+ct_slice_1g2s-metal,period_ns,0.833
+ct_slice_1g2s-metal,power_mw,209.243
+ct_slice_1g2s-metal,setup_slack_ns,0.019124
+ct_slice_1g2s-metal,synth_cells,25663
+ct_slice_1g2s-metal,timed_endpoints,29246
+ct_slice_1g2s-metal,wire_length_um,528402
