@@ -5,7 +5,8 @@ ct_slice is one connection-tracking lookup slice of a cloud DPU, one per packet 
 quota file, CLOCK victim selection under tenant quotas and an age-out write path. It answers lookup,
 insert, update and age requests on one valid/ready stream, one every two cycles, and sends misses,
 evictions and aged-out entries to the slow path. It is built flat in ASAP7 at 1.0 GHz, with 22 macros
-and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline.
+and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline. Release 1.2 gives the
+grade a tape-out base with spare cells and makes one functional change on it in metal alone.
 
 ![Final frozen layout: macros, placed cells, pins on the west and south edges, power straps (run r07)](doc/ct_slice_layout.png)
 
@@ -16,9 +17,11 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13) |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15 |
+| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15) |
+| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15) |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -29,6 +32,13 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
   1.0's outline, pins and pin order. Its RTL is the ECO version's with three timing changes, each
   proved equal at its module's outputs, and it is laid out afresh on the same floorplan and grid
   (implementation plan, Speed grade at 1.2 GHz).
+- **1.2 base**: the grade's sources laid out afresh with 910 spare cells in 65 clusters, created after
+  global placement and stitched into the scan chains, in the grade's outline, pins and pin order. It
+  runs the locked bench unchanged.
+- **1.2 metal**: the base with the tenant guard, made from its spares in metal alone. An UPDATE, or an
+  INSERT past its quota step, whose key is held by another tenant is answered REJECT_TENANT (code 11)
+  and changes nothing (interface note, Tenant guard). Every cell, fill and every untouched net is the
+  base's; `doc/eco.rst` is the note of the change.
 
 Release 1.1 is the grade as run r13 built it from a clean checkout of 3c22fc9: SIGNOFF PASS, then
 `signoff run --release` passed on it with the record check, and on both 1.0 versions of the same build
@@ -37,37 +47,49 @@ testbench's reset run: the bench as first locked for the grade ended that run on
 150,000 `clk` cycles, while it lasts about 175,000 at 833 ps. The locked bench now allows 200,000, and
 nothing else in the lock changed.
 
+Release 1.2 is the base and the metal version as run r15 built them from a clean checkout of 2db5e11,
+with releases 1.0 and 1.1 in the same run: SIGNOFF PASS on all five versions, with final DEFs of
+releases 1.0 and 1.1 byte for byte those of r13 and their rows of `runs/signoff.csv` unchanged.
+`signoff run --release` then passed on both release 1.2 versions of that build, one after the other,
+with the record check. The base's spare plan and the metal stage were chosen by the trials of run r14.
+
+![Release 1.2 base with its spare cells and clusters marked (run r15)](runs/r15_spares.png)
+
 ## Targets and results
 
-| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps |
-| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps |
-| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps |
-| port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met |
-| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 |
-| lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 |
-| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) |
-| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed |
-| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 |
-| outline, pins, pin order | the ECO version's (grade) | - | - | unchanged |
-| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% |
-| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells |
-| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) |
-| power on the workload run | - | 174.3 mW | 174.4 mW | 208.3 mW |
-| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals |
-| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean |
-| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) |
-| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps |
+| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps |
+| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps |
+| port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met | met | met |
+| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 | 2000 | 2000 |
+| lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 | 6 | 6 |
+| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) |
+| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) |
+| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 |
+| outline, pins, pin order | the ECO version's (grade); the grade's (base); the base's (metal) | - | - | unchanged | unchanged | unchanged |
+| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares |
+| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left |
+| metal-only change | base layers, pins, pin order and outline unchanged; M8 and M9 held | - | - | - | - | met; V7, M8, V8 and M9 held; M1 to M7 and V1 to V6 changed |
+| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points |
+| power on the workload run | - | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW |
+| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 |
+| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
+| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) |
+| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
-r12 and r13. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
-(dbbf29b) and r12 (a612d89), whose final DEF r13 repeated byte for byte, and its IR figure on release
-1.0's feed points is from r09. Figures from runs that rest on the SRAMs' typical-only timing views
+r12, r13 and r15. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
+(dbbf29b) and r12 (a612d89), whose final DEF r13 and r15 repeated byte for byte, and its IR figure on
+release 1.0's feed points is from r09. The release 1.2 figures come from run r15 on commit 2db5e11, the
+spare figures from `scripts/report_spares.py` on its final DEFs, and the trials that chose the spare
+plan are in r14. Figures from runs that rest on the SRAMs' typical-only timing views
 (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
-`runs/signoff.csv` holds the recorded figures of the three versions.
+`runs/signoff.csv` holds the recorded figures of the five versions.
 
 ## Building and testing
 
@@ -75,9 +97,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests and compares the locked limits. For each release 1.0 version and
-for the grade it runs the sign-off command's function group (design, bench, coverage, mutants) on the
-RTL. It synthesizes and places the frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
+It runs the reference model's tests and compares the locked limits. For each release 1.0 version, for
+the grade and for the release 1.2 metal version it runs the sign-off command's function group (design,
+bench, coverage, mutants) on the RTL; the release 1.2 base has the grade's RTL. It synthesizes and places the frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
 proves each placed netlist equal to its RTL, proves the grade's three changed modules equal to the ECO
 version's, and runs the sign-off command's early checks on each placed layout. It ends with a line of
 passed and failed checks.
@@ -85,10 +107,12 @@ passed and failed checks.
     make signoff
 
 rebuilds everything from a clean checkout: the frozen layout to GDS, the ECO on it, the grade from its
-own sources, and the three sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco` and
-`build/handoff/1g2`: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order
-file, which is the same file in all three). It then runs the sign-off command on each version and
-the project's own checks on each final netlist. It took 36 minutes on 15 cores in run r13. Each layout
+own sources, the release 1.2 base with its spares, the metal change on the base's final database, and
+the five sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco`, `build/handoff/1g2`,
+`build/handoff/1g2s-base` and `build/handoff/1g2s-metal`: GDS, DEF, LEF, Liberty per corner, netlist,
+SPEF, SDC by mode and the pin-order file, which is the same file in all five). It then runs the sign-off
+command on each version and the project's own checks on each final netlist. It took 66 minutes on 15
+cores in run r15. Each layout
 stage is a file target on the content of its inputs, so only what changed is built again. The target
 fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
 of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
@@ -99,14 +123,19 @@ team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `m
 `make eco-layout`, `make handoff`, `make picture`, `make readme-picture`, `make equivalence`,
 `make scan-shift`, `make reset-x`, `make vt-share`, and for the grade `make grade-source`,
 `make grade-synth`, `make grade-place`, `make grade-gds`, `make grade-handoff`,
-`make grade-equivalence`, `make grade-proofs` and `make own-checks-1g2`.
+`make grade-equivalence`, `make grade-proofs` and `make own-checks-1g2`, and for release 1.2
+`make spare-gds`, `make spare-handoff`, `make spare-picture`, `make metal-source`, `make metal-synth`,
+`make metal-layout`, `make metal-handoff`, `make check-design-1g2s`, `make own-checks-1g2s-base` and
+`make own-checks-1g2s-metal`.
 
 ## What the project needs
 
 - The sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the
   block off. Its configurations are `signoff/ct_slice.toml`, which includes the locked limits of
-  release 1.0 and runs the ECO version with `-D variant=eco` against the same limits, and
-  `signoff/ct_slice_1g2.toml`, which includes the grade's locked limits.
+  release 1.0 and runs the ECO version with `-D variant=eco` against the same limits,
+  `signoff/ct_slice_1g2.toml`, which includes the grade's locked limits, and `signoff/ct_slice_1g2s.toml`,
+  which includes the grade's locked limits and adds none, for the release 1.2 base and, with
+  `-D variant=metal`, the metal version.
 - The team's synthesis, layout, simulation and equivalence tools, reached only through `tools/` (see
   `tools/README.rst` for versions and which tool runs each step).
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and KLayout (pictures, GDS merge), Verilator,
@@ -116,26 +145,35 @@ team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `m
 The project's own checks cover what the sign-off command does not measure: a scan shift simulation
 through every chain of the routed netlist, a four-state simulation in which no control output is
 unknown after reset, the SLVT share, and the floorplan, pin-order and scan-chain check. They run on the
-three final netlists. The design is flat, so there is no timing across a hierarchy to check.
+five final netlists, and on the two release 1.2 versions the spare report runs too (spares by type and
+in use, clusters, the farthest logic cell from a cluster, utilization with and without spares). The design is flat, so there is no timing across a hierarchy to check.
 
 ## Design state
 
 - RTL freeze: commit bca3979. The frozen release's RTL has not changed since. The ECO's RTL and test
-  changes are patches in `eco/`, and the grade's timing changes a patch in `grade/`, each applied to a
-  copy under `build/`.
+  changes are patches in `eco/`, the grade's timing changes a patch in `grade/`, and the tenant guard's
+  RTL and bench changes patches in `metal/`, each applied to a copy under `build/`. The reference model
+  has the tenant guard as a setting that is off for every earlier version.
 - The outline is frozen with it: core 274.59 x 183.06 um, die 278.91 x 187.38 um (derived in the
   implementation plan, Outline). The grade keeps it, and its pins and pin order, as the sign-off
-  command's frozen check shows against the ECO version's final DEF.
+  command's frozen check shows against the ECO version's final DEF; the release 1.2 base shows the same
+  against the grade's, and the metal version keeps the base's cells, fill and layers from V7 up.
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
-- Open items: none. The pending list `tb/pending` is empty for all three versions since the locked
-  bench took the longer reset watchdog (r13).
+- Open items: none. The pending lists are empty for all five versions (r15).
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one mutant
-  of the frozen RTL and of the grade survives (the initial value of one tenant's one-over bit), which no
+  of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value of one tenant's one-over bit), which no
   input sequence can show, as the verification notes argue; the scan shift check runs without delays
   and does not simulate capture; metastability is not simulated; hold slack at the fast corner is the
-  smallest margin of every version (+7.6 ps in release 1.0, +2.0 ps in the grade, at a request input);
+  smallest margin of every version (+7.6 ps in release 1.0, +2.0 ps in the grade, +8.7 ps in release
+  1.2, each at a request input); the tenant guard's patch reads registers that start the select stage,
+  which the flow's own timing showed 11 ps lower after the patch, while the sign-off command finds the
+  metal version's setup equal to the base's (r14, r15); the spare clusters cover the cells of the global
+  placement within 25 um, buffers that the tree and repairs add later lie up to 27.3 um from one, and the
+  910 spares are 2.53% of the other placed logic cells, above the 2% aimed at, since each way's match and
+  owner registers have a cluster of their own; a spare cluster placed over a macro is spread by
+  legalization to the channels beside it;
   the grade's capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels,
   because a trial with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure
   needs the chip's pad rows across the block's north and south edges (integration notes, Power grid).
@@ -153,7 +191,8 @@ three final netlists. The design is flat, so there is no timing across a hierarc
 | `flow/` | layout flow settings and scripts, pin-order file, feed points |
 | `eco/` | the ECO's RTL and bench patches and its make stages |
 | `grade/` | the 1.2 GHz grade's RTL patch, make stages and module proofs |
+| `metal/` | the tenant guard's RTL and bench patches, its source script and the release 1.2 make stages |
 | `scripts/` | project checks and support scripts |
-| `signoff/` | sign-off configurations of both levels, a file for each 1.0 version, locked limits |
+| `signoff/` | sign-off configurations, a file for each version of a configuration, locked limits |
 | `tools/` | everything that names the team's tools |
 | `runs/` | run table, run records, layout pictures, sign-off figures |
