@@ -162,21 +162,21 @@ in use, clusters, the farthest logic cell from a cluster, utilization with and w
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
 - Open items: none. The pending lists are empty for all five versions (r15).
-- Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one mutant
-  of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value of one tenant's one-over bit), which no
-  input sequence can show, as the verification notes argue; the scan shift check runs without delays
-  and does not simulate capture; metastability is not simulated; hold slack at the fast corner is the
-  smallest margin of every version (+7.6 ps in release 1.0, +2.0 ps in the grade, +8.7 ps in release
-  1.2, each at a request input); the tenant guard's patch reads registers that start the select stage,
-  which the flow's own timing showed 11 ps lower after the patch, while the sign-off command finds the
-  metal version's setup equal to the base's (r14, r15); the spare clusters cover the cells of the global
-  placement within 25 um, buffers that the tree and repairs add later lie up to 27.3 um from one, and the
-  910 spares are 2.53% of the other placed logic cells, above the 2% aimed at, since each way's match and
-  owner registers have a cluster of their own; a spare cluster placed over a macro is spread by
-  legalization to the channels beside it;
-  the grade's capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels,
-  because a trial with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure
-  needs the chip's pad rows across the block's north and south edges (integration notes, Power grid).
+- Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
+  mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
+  of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
+  scan shift check runs without delays and does not simulate capture; metastability is not simulated;
+  hold slack at the fast corner is the smallest margin of every version (+7.6 ps in release 1.0, +2.0
+  ps in the grade, +8.7 ps in release 1.2, each at a request input); the tenant guard's patch reads
+  registers that start the select stage, which the flow's own timing showed 11 ps lower after the
+  patch, while the sign-off command finds the metal version's setup equal to the base's (r14, r15); the
+  spare clusters cover the cells of the global placement within 25 um, buffers that the tree and
+  repairs add later lie up to 27.3 um from one, and the 910 spares are 2.53% of the other placed logic
+  cells, above the 2% aimed at, since each way's match and owner registers have a cluster of their own;
+  a spare cluster placed over a macro is spread by legalization to the channels beside it; the grade's
+  capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels, because a trial
+  with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure needs the
+  chip's pad rows across the block's north and south edges (integration notes, Power grid).
 
 ## Layout of the repository
 
