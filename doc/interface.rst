@@ -6,7 +6,7 @@ buckets, answers lookup, insert, update and age requests from the parser, and se
 and aged-out entries to the slow path. This note gives everything that is seen at the ports and
 registers. The reference model (``model/ct_model.py``) follows it, and the testbench checks against it.
 
-The slice has two releases. The frozen release is the design as first signed off, and the ECO release
+Release 1.0 has two versions. The frozen release is the design as first signed off, and the ECO release
 is the same layout with one change made as an ECO. They differ only in how an INSERT from a tenant
 exactly at its limit is answered (see Quota rule of each release). The model follows the ECO release
 when its ECO setting is on. The 1.2 GHz grade of release 1.1 is seen at its ports exactly as the ECO
