@@ -13,11 +13,12 @@ include eco/eco_layout.mk
 include grade/grade.mk
 include grade/proofs.mk
 include metal/metal.mk
+include lp/lp.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s early early-1g2 floorplan-check \
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s check-design-1g2lp early early-1g2 floorplan-check \
     floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
@@ -39,6 +40,9 @@ check-design-1g2: grade-source
 
 check-design-1g2s: metal-source
 	$(SIGNOFF) run $(SPARE_CONFIG) -D variant=metal --only lock,design,bench,coverage,mutants
+
+check-design-1g2lp: lp-source
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def

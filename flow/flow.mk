@@ -26,7 +26,7 @@ STAMP_DIR = $(BUILD)/stamps
 STAGE_place = $(FUNC_SDC) $(FLOW_CONFIGS) flow/ct_slice.pins flow/pins.tcl flow/macro_place.tcl \
     flow/dont_use.tcl flow/scan_swap.tcl flow/pdn.tcl flow/check_layout.tcl flow/scan_stitch.tcl \
     flow/check_constraints.tcl $(EXTRA_PLACE_INPUTS)
-STAGE_cts = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl
+STAGE_cts = flow/clock_tree.tcl flow/post_cts.tcl flow/scan_order.tcl $(EXTRA_CTS_INPUTS)
 STAGE_finish = flow/layer_rc.tcl flow/write_layout.tcl flow/report_timing.tcl
 STAGE_handoff = $(FUNC_SDC) $(SHIFT_SDC) flow/ct_slice.pins flow/write_views.tcl
 
