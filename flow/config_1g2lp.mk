@@ -1,3 +1,9 @@
 # Release 1.3, the 1.2 GHz part's second base: the release 1.2 base's settings, with a clock gate on
 # each macro clock pin.
 include flow/config_1g2s.mk
+
+# CLOCK TREE
+# Each macro clock gate stands at its macro's clock pin and drives it through a buffer there. A macro is
+# scheduled by moving its gate's clock input to an earlier net of the tree.
+export PRE_CTS_TCL = flow/macro_gates.tcl
+export POST_CTS_TCL = flow/macro_gates_cts.tcl

@@ -55,3 +55,17 @@ lp-equivalence: lp-place
 
 lp-picture: lp-gds
 	$(LP_MAKE) picture
+
+# MACRO CLOCK REPORT
+# Every macro clock pin with the gate that drives it, its lead on the register mean, its slew and the
+# setup slack of its enable at the gate, from the final layout's parasitics at the slow corner.
+.PHONY: lp-macro-clocks
+lp-macro-clocks: lp-gds
+	$(LP_MAKE) $(LP_BUILD)/layout/macro_clocks.txt
+
+$(LAYOUT_DIR)/macro_clocks.txt: $(LAYOUT_DIR)/ct_slice.gds flow/report_macro_clocks.tcl
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/6_final.odb SPEF_SLOW=$(PNR_RESULTS)/6_final.spef \
+	    SPEF_FAST=$(PNR_RESULTS)/6_final.spef $(PNR_EXE) -exit flow/report_macro_clocks.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	sed -n '/^macro clock pin /,$$p' $@.log > $@
+	cat $@

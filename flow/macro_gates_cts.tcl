@@ -1,0 +1,199 @@
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+
+proc rising_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return [expr {($early + $late) / 2}] }
+    return ""
+}
+
+proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc iterm_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list $x $y]
+}
+
+# REGISTER MEAN ARRIVAL
+set register_sum 0.0
+set register_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [rising_arrival $pin]
+    if {$arrival ne ""} {
+        set register_sum [expr {$register_sum + $arrival}]
+        incr register_count
+    }
+}
+set register_mean [expr {$register_sum / $register_count}]
+
+# MACRO PINS AND THEIR GATES
+# Each macro clock pin hangs on its own gate, which stands at the pin. The tree builder leaves the
+# gate's output alone or puts buffers on it; either way the walk from the pin back to the gate passes
+# only buffers, and a pin reached from anything else stops the flow.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {clk rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        while {$driver ne "NULL" && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL" || $driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} {
+            error "macro clock pin [iterm_name $iterm] is not driven through its gate"
+        }
+        lappend macro_pins [list $iterm [$driver getInst]]
+    }
+}
+
+# PIN BUFFERS
+# The gate cannot drive the macro's clock pin within the clock-pin slew limit, so a buffer at the pin
+# drives it, unless the tree builder already put one there.
+set pin_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $macro_pins {
+    lassign $entry iterm gate
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] ne [$gate getName]} {
+        lassign [$driver getLocation] x y
+        lassign [iterm_xy $iterm] pin_x pin_y
+        puts [format "macro clock: %s already driven by %s (%s), %.2f um away" [iterm_name $iterm] [$driver getName] \
+            [[$driver getMaster] getName] [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]]
+        continue
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer_master "macro_pin_buffer_$index"]
+    set gated [odb::dbNet_create $block "macro_gated_clock_$index"]
+    $gated setSigType CLOCK
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $gated
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set shift [expr {$pin_x > $x ? [[$gate getMaster] getWidth] : -[[$buffer getMaster] getWidth]}]
+    $buffer setLocation [expr {$x + $shift}] $y
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match macro_pin_buffer_* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+estimate_parasitics -placement
+puts "macro clock: $index pin buffers placed at their pins"
+
+# NETS OF THE UNGATED TREE
+# Each with its arrival and the places of its pins
+set tree_nets {}
+set pending [list [$block findNet clk]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    set arrival [expr {$driver eq "NULL" || $driver eq "" ? 0.0 : [rising_arrival [iterm_name $driver]]}]
+    set places {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend places [iterm_xy $iterm]
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm Y] getNet] }
+    }
+    if {$arrival ne ""} { lappend tree_nets [list $net $arrival $places] }
+}
+
+# MACRO CLOCK SCHEDULE
+# A macro is scheduled by moving its gate's clock input, never its clock pin. The gate's clock moves,
+# through a buffer of its own placed on the chosen net where that net comes nearest to the gate, to the
+# net of the ungated tree whose arrival at the macro pin comes nearest to the register mean less
+# MACRO_CLOCK_LEAD_PS, or stays on its leaf where none comes nearer. A first pick counts 20 ps through
+# the feed buffer, 0.25 ps/um of wire and the present delay from gate to pin; the four best are timed.
+set macro_target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
+set macro_reach [expr {80.0 * $::dbu}]
+set feed_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $macro_pins {
+    lassign $entry iterm gate
+    set clock_input [$gate findITerm CLK]
+    lassign [iterm_xy $clock_input] x y
+    set leaf [$clock_input getNet]
+    set pin_arrival [rising_arrival [iterm_name $iterm]]
+    set gate_to_pin [expr {$pin_arrival - [rising_arrival [iterm_name $clock_input]]}]
+    set leaf_error [expr {abs($pin_arrival - $macro_target)}]
+    set candidates {}
+    foreach tree_entry $tree_nets {
+        lassign $tree_entry net arrival places
+        if {$arrival + $gate_to_pin >= $macro_target - 15} continue
+        set nearest 1e12
+        foreach place $places {
+            set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set spot $place
+            }
+        }
+        if {$nearest > $macro_reach} continue
+        set estimate [expr {$arrival + 20 + 0.25 * $nearest / $::dbu + $gate_to_pin}]
+        lappend candidates [list $net [expr {abs($estimate - $macro_target)}] $spot]
+    }
+    if {![llength $candidates]} continue
+
+    set buffer [odb::dbInst_create $block $feed_buffer_master "macro_feed_buffer_$index"]
+    set output [odb::dbNet_create $block "macro_feed_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $clock_input disconnect
+    $clock_input connect $output
+    $buffer setPlacementStatus PLACED
+    set best ""
+    set best_error 1e9
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
+        lassign $candidate net estimate spot
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation {*}$spot
+        estimate_parasitics -placement
+        set error [expr {abs([rising_arrival [iterm_name $iterm]] - $macro_target)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best $candidate
+        }
+    }
+    if {$best_error < $leaf_error} {
+        lassign $best net estimate spot
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        $buffer setLocation {*}$spot
+        incr index
+    } else {
+        $clock_input disconnect
+        $clock_input connect $leaf
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm Y] disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+estimate_parasitics -placement
+puts [format "macro clock: register mean %.1f ps, lead %s ps, %d gates on feed buffers of their own" \
+    $register_mean $::env(MACRO_CLOCK_LEAD_PS) $index]
+source [file join [file dirname [info script]] report_macro_clocks.tcl]
+
+# SCAN ORDER BY CLOCK LEAF
+source [file join [file dirname [info script]] scan_order.tcl]
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source [file join [file dirname [info script]] report_macro_clocks.tcl]
