@@ -14,12 +14,13 @@ include grade/grade.mk
 include grade/proofs.mk
 include metal/metal.mk
 include lp/lp.mk
+include lp/proofs.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s check-design-1g2lp early early-1g2 floorplan-check \
-    floorplan-check-1g2 final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s check-design-1g2lp early early-1g2 early-1g2lp floorplan-check \
+    floorplan-check-1g2 floorplan-check-1g2lp final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
 model-test:
@@ -44,11 +45,15 @@ check-design-1g2s: metal-source
 check-design-1g2lp: lp-source
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants
 
+# The early checks keep their reports apart from the function groups', which may run beside them.
 early: build/layout/placed.def
-	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def
+	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out build/signoff/early-frozen
 
 early-1g2: grade-place
-	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/layout/placed.def
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_BUILD)/layout/placed.def --out build/signoff/early-1g2
+
+early-1g2lp: lp-place
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_BUILD)/layout/placed.def --out build/signoff/early-1g2lp
 
 floorplan-check: build/layout/placed.def
 	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def --scan build/layout/placed_scan_chains.txt
@@ -57,29 +62,42 @@ floorplan-check-1g2: grade-place
 	$(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD)/layout/placed.def --config flow/config_1g2.mk \
 	    --scan $(GRADE_BUILD)/layout/placed_scan_chains.txt
 
+floorplan-check-1g2lp: lp-place
+	$(PYTHON) scripts/check_floorplan.py $(LP_BUILD)/layout/placed.def --config flow/config_1g2lp.mk \
+	    --scan $(LP_BUILD)/layout/placed_scan_chains.txt
+
 FLOORPLAN_CONFIG ?= flow/config.mk
 
 final-floorplan-check:
 	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG) --stage routed
 
 # CONTINUOUS INTEGRATION
+# The sources of every version are made first, alone. The function groups, each version's placed flow
+# with its checks, and the proofs then run side by side in lanes of their own; each lane keeps its order.
 ci:
-	$(PYTHON) scripts/run_checks.py \
-	  "model=make model-test" \
-	  "lock=make lock" \
-	  "function=make check-design" \
-	  "function_eco=make check-design-eco" \
-	  "place=make place" \
-	  "floorplan=make floorplan-check" \
-	  "equivalence=make equivalence" \
-	  "early=make early" \
-	  "function_1g2=make check-design-1g2" \
-	  "place_1g2=make grade-place" \
-	  "floorplan_1g2=make floorplan-check-1g2" \
-	  "equivalence_1g2=make grade-equivalence" \
-	  "proofs_1g2=make grade-proofs" \
-	  "early_1g2=make early-1g2" \
-	  "function_1g2s=make check-design-1g2s"
+	$(PYTHON) scripts/run_checks.py --lanes \
+	  "first.model=make model-test" \
+	  "first.lock=make lock" \
+	  "first.sources=make eco-source grade-source metal-source lp-source" \
+	  "release10.function=make check-design" \
+	  "release10.function_eco=make check-design-eco" \
+	  "functions.function_1g2=make check-design-1g2" \
+	  "functions.function_1g2s=make check-design-1g2s" \
+	  "functions.function_1g2lp=make check-design-1g2lp" \
+	  "frozen.place=make place" \
+	  "frozen.floorplan=make floorplan-check" \
+	  "frozen.equivalence=make equivalence" \
+	  "frozen.early=make early" \
+	  "grade.place_1g2=make grade-place" \
+	  "grade.floorplan_1g2=make floorplan-check-1g2" \
+	  "grade.equivalence_1g2=make grade-equivalence" \
+	  "grade.early_1g2=make early-1g2" \
+	  "lp.place_1g2lp=make lp-place" \
+	  "lp.floorplan_1g2lp=make floorplan-check-1g2lp" \
+	  "lp.equivalence_1g2lp=make lp-equivalence" \
+	  "lp.early_1g2lp=make early-1g2lp" \
+	  "proofs.proofs_1g2=make grade-proofs" \
+	  "proofs.proofs_1g2lp=make lp-proofs"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
