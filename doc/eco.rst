@@ -144,11 +144,12 @@ that the chain does not zigzag between clusters.
 
 Per way, the patch takes two buffers (match and owner registers), two inverters (forwarding registers),
 an AO22 for the match, an OAI22 for the owner and a NOR3 for the way's term. A NOR3, NAND3 and OA21 tree
-with an XOR2 of the operation gives T. The owner flop is the spare SDFHx2 nearest the select registers,
-renamed to the change's register (``u_select.select_foreign``); it stores T and holds it through an AO22
-on ``op_valid``, and an inverter gives T to the gates at the select registers' outputs. Those cut the
-functional loads of ``select_write_info``, ``select_write_status`` and the four code bits over to gated
-nets, and the D input of ``u_write.event_reject`` over to an OR with the refusal.
+with an XOR2 of the operation gives T. The owner flop is the free spare scan flop nearest the select
+registers (``spare_20_flop1``, an SDFHx1, in r15), renamed to the change's register
+(``u_select.select_foreign``); it stores T and holds it through an AO22 on ``op_valid``, and an inverter
+gives T to the gates at the select registers' outputs. Those cut the functional loads of
+``select_write_info``, ``select_write_status`` and the four code bits over to gated nets, and the D
+input of ``u_write.event_reject`` over to an OR with the refusal.
 
 What it touched
 ---------------

@@ -196,6 +196,20 @@ def check_macros(design, sizes, settings, ways, failures):
     print(f"macros: {len(macros)} checked against the column plan")
 
 
+def check_macro_places(design, sizes, reference_path, failures):
+    reference = {item["name"]: item for item in read_def(reference_path)["components"]
+                 if sizes.get(item["master"], (0, 0))[1] > 20}
+    macros = {item["name"]: item for item in design["components"] if sizes.get(item["master"], (0, 0))[1] > 20}
+    if set(macros) != set(reference):
+        failures.append(f"macros differ from {reference_path}: {sorted(set(macros) ^ set(reference))[:4]}")
+    moved = [name for name in sorted(set(macros) & set(reference))
+             if (macros[name]["x"], macros[name]["y"], macros[name]["orient"])
+             != (reference[name]["x"], reference[name]["y"], reference[name]["orient"])]
+    for name in moved:
+        failures.append(f"macro {name} is not where {reference_path} has it")
+    print(f"macro places: {len(macros) - len(moved)} of {len(reference)} as in {reference_path}")
+
+
 def check_pins(design, pins_path, failures):
     planned = {}
     for line in Path(pins_path).read_text().splitlines():
@@ -279,6 +293,7 @@ def main():
     parser.add_argument("--core-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="outline in um when the run overrode CORE_SIZE")
     parser.add_argument("--lef", nargs="*")
+    parser.add_argument("--macros-from", help="DEF whose macro places and orientations must be kept")
     args = parser.parse_args()
 
     lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -286,7 +301,7 @@ def main():
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef",
         "fakeram_256x64.lef", "fakeram7_256x32.lef", "fakeregfile_128x64.lef")]
     args.scan = args.scan or str(Path(args.def_path).parent / "scan_chains.txt")
-    for path in [args.def_path, args.config, args.pins, args.scan, *lefs]:
+    for path in [args.def_path, args.config, args.pins, args.scan, *lefs, *filter(None, [args.macros_from])]:
         if not Path(path).is_file():
             print(f"FAIL: {path} is missing")
             return 1
@@ -298,6 +313,8 @@ def main():
     design = read_def(args.def_path)
     check_utilization(design, settings, sizes, args.stage, failures)
     check_macros(design, sizes, settings, args.ways, failures)
+    if args.macros_from:
+        check_macro_places(design, sizes, args.macros_from, failures)
     check_pins(design, args.pins, failures)
     check_scan(args.scan, failures)
     check_layers(settings, design, failures)

@@ -100,15 +100,17 @@ def main():
             if master.startswith("TAPCELL"):
                 areas["tap"] += width * height
         else:
-            logic.append(centre)
+            logic.append((centre, name, master))
             areas["logic"] += width * height
 
     centres = {c: (sum(p[0] for p in cells) / len(cells), sum(p[1] for p in cells) / len(cells))
                for c, cells in clusters.items()}
     farthest = 0.0
-    for x, y in logic:
+    farthest_cell = ""
+    for (x, y), name, master in logic:
         nearest = min(math.hypot(x - cx, y - cy) for cx, cy in centres.values())
-        farthest = max(farthest, nearest)
+        if nearest > farthest:
+            farthest, farthest_cell = nearest, f"{name} ({master})"
 
     # The core is the box around the rows, which reach every edge of it.
     rows = [[int(v) for v in m.groups()] for m in
@@ -130,7 +132,7 @@ def main():
     print(f"{'all':<10} {spare_count:>7} {sum(used_types.values()):>7}   (and {len(clusters)} tie cells)")
     print(f"clusters: {len(clusters)}, {spare_count / len(clusters):.1f} spares each")
     print(f"placed logic cells: {len(logic)}; spares are {100 * spare_count / len(logic):.2f}% of them")
-    print(f"largest distance from a placed logic cell to a cluster: {farthest:.1f} um")
+    print(f"largest distance from a placed logic cell to a cluster: {farthest:.1f} um, at {farthest_cell}")
     print(f"core {core_width:.2f} x {core_height:.2f} um, {core_area:.0f} um2")
     print(f"utilization with spares {100 * (placed + spares) / core_area:.1f}%, without {100 * placed / core_area:.1f}% "
           f"(cells, taps and macros; spares {spares:.1f} um2 with their tie cells)")
