@@ -69,7 +69,8 @@ floorplan-check-1g2lp: lp-place
 FLOORPLAN_CONFIG ?= flow/config.mk
 
 final-floorplan-check:
-	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG) --stage routed
+	$(PYTHON) scripts/check_floorplan.py $(CHECK_LAYOUT)/ct_slice.def --config $(FLOORPLAN_CONFIG) --stage routed \
+	    $(FLOORPLAN_ARGS)
 
 # CONTINUOUS INTEGRATION
 # The sources of every version are made first, alone. The function groups, each version's placed flow
@@ -132,18 +133,28 @@ own-checks-1g2s-metal:
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(SPARE_BUILD)/metal/layout/ct_slice.def \
 	    SPARE_REPORT_ARGS="--patch $(SPARE_BUILD)/pnr/reports/asap7/ct_slice/metal/patch.txt"
 
-.PHONY: own-checks-1g2s-base own-checks-1g2s-metal spare-report
+# The second base's own checks also hold its macros to the grade's places, and report every macro
+# clock pin with its gate, which fails on a pin that is not behind its own gate.
+own-checks-1g2lp:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(LP_BUILD)/layout CHECKS_DIR=$(LP_BUILD)/checks \
+	    RTL_FILES="$(LP_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_1g2lp.mk \
+	    FLOORPLAN_ARGS="--macros-from $(GRADE_BUILD)/layout/ct_slice.def"
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(LP_BUILD)/layout/ct_slice.def
+	$(MAKE) --no-print-directory lp-macro-clocks
+
+.PHONY: own-checks-1g2s-base own-checks-1g2s-metal own-checks-1g2lp spare-report
 spare-report:
 	$(PYTHON) scripts/report_spares.py $(SPARE_REPORT_DEF) $(SPARE_REPORT_ARGS) \
 	    --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
 
-signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff
+signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff lp-handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -D variant=metal $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
@@ -154,6 +165,8 @@ signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff
 	$(MAKE) --no-print-directory own-checks-1g2s-base || failed=1; \
 	echo "own checks, release 1.2 metal version"; \
 	$(MAKE) --no-print-directory own-checks-1g2s-metal || failed=1; \
+	echo "own checks, release 1.3 second base"; \
+	$(MAKE) --no-print-directory own-checks-1g2lp || failed=1; \
 	exit $$failed
 
 # README PICTURE

@@ -2,6 +2,11 @@
 # each macro clock pin.
 include flow/config_1g2s.mk
 
+# PLACEMENT
+# The release 1.2 spare plan, with bins served at 26 um. At 27 um a clock leaf buffer, placed after the
+# clusters, came 27.9 um from the nearest one.
+export SPARE_REACH_UM = 26
+
 # CLOCK TREE
 # Each macro clock gate stands at its macro's clock pin and drives it through a buffer there. A macro is
 # scheduled by moving its gate's clock input to an earlier net of the tree.
