@@ -21,6 +21,11 @@ grade, which behaves as the ECO version cycle for cycle and is signed off as rel
 pins and pin order. The base behaves as the grade and holds spare cells for later metal changes; the
 metal version adds the tenant guard, whose response code 11 the neighbours must handle (see Response
 codes). The release 1.2 versions are fed at the grade's points (``flow/ct_slice_1g2.feeds.toml``).
+``make lp-handoff`` builds the set of release 1.3, the 1.2 GHz part's second base, under
+``build/handoff/1g2lp/``, with the same file names, outline, pins and pin order as the release 1.2
+base. It behaves as the release 1.2 metal version at every port, tenant guard and response code 11
+included, and draws less power, since each macro's clock is gated by its own enable. It is fed at the
+grade's points as well.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +86,10 @@ versions before it never send code 11 and update such a key whatever its tenant:
    * - 1.2
      - metal
      - ``ct_slice_1g2s-metal``
+     - yes
+   * - 1.3
+     - second base
+     - ``ct_slice_1g2lp``
      - yes
 
 A LOOKUP of another tenant's key is still HIT in every version, and AGE is unchanged. REJECT_EVENTS

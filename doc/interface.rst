@@ -22,6 +22,11 @@ releases, the grade and the base never refuse a request for its tenant. Everythi
 the ECO release holds for both versions of release 1.2, except where the tenant guard says otherwise.
 The model follows the metal version when its ECO and tenant guard settings are both on.
 
+Release 1.3, the 1.2 GHz part's second base (``ct_slice_1g2lp``), is seen at its ports exactly as the
+metal version of release 1.2, in the same cycles, tenant guard included. Its RTL holds the tenant guard
+and gates the clock of each macro by that macro's own enable, which lowers its power and changes
+nothing at the ports or registers. Everything below that holds for the metal version holds for it.
+
 Ports
 -----
 
