@@ -12,3 +12,7 @@ export SPARE_REACH_UM = 26
 # scheduled by moving its gate's clock input to an earlier net of the tree.
 export PRE_CTS_TCL = flow/macro_gates.tcl
 export POST_CTS_TCL = flow/macro_gates_cts.tcl
+
+# The request inputs had 5.4 ps of hold at FF in sign-off with the repair margin alone, against the
+# release 1.2 base's 8.7 ps. Their hold is repaired 10 ps further.
+export REQUEST_HOLD_EXTRA_PS = 10

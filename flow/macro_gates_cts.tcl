@@ -193,7 +193,13 @@ source [file join [file dirname [info script]] report_macro_clocks.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
 # REPAIR
+# The request inputs must keep the release 1.2 base's hold margin at sign-off, whose extraction reads
+# their paths several picoseconds below the flow's. Their minimum input delay is lowered by
+# REQUEST_HOLD_EXTRA_PS while hold is repaired, and set back as the constraints give it afterwards.
+set request_inputs [get_ports {req_valid req_opcode* req_tenant* req_action* req_key*}]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(REQUEST_HOLD_EXTRA_PS)}] $request_inputs
 repair_timing_helper
+set_input_delay {*}[at_mean_arrival clk] -min 0 $request_inputs
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] report_macro_clocks.tcl]
