@@ -15,6 +15,7 @@ include grade/proofs.mk
 include metal/metal.mk
 include lp/lp.mk
 include lp/proofs.mk
+include lp/kit_rule_bench.mk
 include tb/bench.mk
 include tools/bench_sim.mk
 include tb/checks.mk
@@ -98,7 +99,8 @@ ci:
 	  "lp.equivalence_1g2lp=make lp-equivalence" \
 	  "lp.early_1g2lp=make early-1g2lp" \
 	  "proofs.proofs_1g2=make grade-proofs" \
-	  "proofs.proofs_1g2lp=make lp-proofs"
+	  "proofs.proofs_1g2lp=make lp-proofs" \
+	  "proofs.kit_rule_bench=make lp-kit-rule-bench"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
