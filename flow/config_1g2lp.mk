@@ -7,6 +7,11 @@ include flow/config_1g2s.mk
 # clusters, came 27.9 um from the nearest one.
 export SPARE_REACH_UM = 26
 
+# REPAIR
+# Sign-off's extraction read 327 ps of slew on three scan enable pins against the 320 ps limit, where
+# the flow's estimate had them within it. Slews are repaired to 10% below the limits.
+export SLEW_MARGIN = 10
+
 # CLOCK TREE
 # Each macro clock gate stands at its macro's clock pin and drives it through a buffer there. A macro is
 # scheduled by moving its gate's clock input to an earlier net of the tree.
