@@ -69,3 +69,11 @@ $(LAYOUT_DIR)/macro_clocks.txt: $(LAYOUT_DIR)/ct_slice.gds flow/report_macro_clo
 	    || { tail -20 $@.log; exit 1; }
 	sed -n '/^macro clock pin /,$$p' $@.log > $@
 	cat $@
+
+# PICTURE
+# The layout with its spare clusters and macro clock gates marked.
+.PHONY: lp-spare-picture
+lp-spare-picture: lp-gds
+	$(PICTURE_PYTHON) scripts/layout_plan_picture.py --def $(LP_BUILD)/layout/ct_slice.def --spares --macro-gates \
+	    --out $(LP_BUILD)/layout/ct_slice_spares.png \
+	    --lef "$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)"

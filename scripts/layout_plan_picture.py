@@ -17,7 +17,9 @@ REGISTER_MASTER = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_INSTANCE = re.compile(r"^(clkbuf|clkload)_")  # buffers and dummy loads of the clock tree
 CLOCK_MASTER = re.compile(r"^ICG")
 SPARE_INSTANCE = re.compile(r"^spare_(\d+)_")
+MACRO_GATE_INSTANCE = re.compile(r"u_(key|info|status|quota)_ram\.u_(read_|write_)?clock_gate\.u_cell$")
 CLUSTER_MARK_UM = 10.0
+GATE_MARK_UM = 6.0
 STRAP_LAYER = re.compile(r"^M(\d+)$")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
@@ -33,6 +35,7 @@ STYLES = {
     "pin": ((40, 0), "#c0392b", "#c0392b", 0, 0),
     "spare": ((41, 0), "#d1187a", "#d1187a", 0, 0),
     "cluster": ((42, 0), "#ffffff", "#d1187a", 1, 2),
+    "gate": ((43, 0), "#ffffff", "#0a7d2c", 1, 2),
     "core": ((50, 0), "#ffffff", "#808080", 1, 1),
     "die": ((51, 0), "#ffffff", "#202020", 1, 2),
     "legend": ((60, 0), "#202020", "#202020", 0, 0),
@@ -186,7 +189,7 @@ def text_region(text, dbu, height, vertical=False):
 
 
 # PLAN LAYOUT
-def build_plan(design, masters, label_height, pin_length, pin_width, legend_height, spares=False):
+def build_plan(design, masters, label_height, pin_length, pin_width, legend_height, spares=False, gates=False):
     layout = db.Layout()
     layout.dbu = 1.0 / design["units"]
     top = layout.create_cell("ct_slice_plan")
@@ -201,7 +204,10 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
     top.shapes(index["core"]).insert(core)
 
     clusters = {}
+    gate_marks = []
     for instance, master, box in design["cells"]:
+        if gates and MACRO_GATE_INSTANCE.search(instance.replace("\\", "")):
+            gate_marks.append(box.center())
         kind = masters[master]["class"]
         spare = SPARE_INSTANCE.match(instance) if spares else None
         if spare:
@@ -234,6 +240,12 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
         y = round(sum(point.y for point in points) / len(points))
         top.shapes(index["cluster"]).insert(db.Box(x - half_mark, y - half_mark, x + half_mark, y + half_mark))
 
+    # Each macro clock gate gets a square about itself, since the cell is far smaller than a pixel.
+    half_mark = round(GATE_MARK_UM * um / 2)
+    for point in gate_marks:
+        top.shapes(index["gate"]).insert(db.Box(point.x - half_mark, point.y - half_mark,
+                                                point.x + half_mark, point.y + half_mark))
+
     # Pins are drawn as ticks outside the die edge they sit on, because their own shapes are far
     # smaller than a pixel.
     length = round(pin_length * um)
@@ -260,6 +272,7 @@ def build_plan(design, masters, label_height, pin_length, pin_width, legend_heig
     x = die.left
     y = die.bottom - length - 3 * swatch
     legend = LEGEND + ([("spare", "spare cell"), ("cluster", "spare cluster")] if spares else [])
+    legend += [("gate", "macro clock gate")] if gates else []
     for kind, caption in legend:
         if kind in ("strap", "grid"):
             top.shapes(index[kind]).insert(db.Edge(x, y + swatch // 2, x + swatch, y + swatch // 2))
@@ -282,7 +295,7 @@ def render(layout, top, image, width):
     view.set_config("text-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for name in ("strap", "logic", "register", "clock", "macro", "label", "grid", "pin", "spare", "cluster", "core",
+    for name in ("strap", "logic", "register", "clock", "macro", "label", "grid", "pin", "spare", "cluster", "gate", "core",
                  "die", "legend"):
         (layer, datatype), fill, frame, dither, line = STYLES[name]
         properties = lay.LayerPropertiesNode()
@@ -319,13 +332,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--spares", action="store_true", help="mark the spare cells and their clusters")
+    parser.add_argument("--macro-gates", action="store_true", help="mark the macro clock gates")
     args = parser.parse_args()
 
     lefs = [path for entry in args.lef for path in entry.split()]
     masters, sites = read_lef(lefs)
     design = read_def(args.design, masters, sites)
     layout, top = build_plan(design, masters, label_height=2.4, pin_length=4.0, pin_width=0.3,
-                             legend_height=3.5, spares=args.spares)
+                             legend_height=3.5, spares=args.spares, gates=args.macro_gates)
     render(layout, top, args.out, args.width)
     note_source(args.out, os.path.basename(args.design))
 
