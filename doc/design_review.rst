@@ -379,3 +379,56 @@ the answer in this project and the run or test that shows it.
        RTL writes it as a select register behind the same clock gate. The directed test sends
        operations back to back on one bucket after a refusal; the equivalence checks compare the
        layout with the change's RTL (r15).
+
+Second base review
+------------------
+
+One reader, with the requirements, the release 1.3 plan, its limits, the RTL, the flow's clock scripts,
+the run records and the kit's macro Liberty and LEF views, worked the plan through ordinary operation,
+limits and mode changes and the budgets, and found no fault in back-to-back operations on one bucket,
+reads and writes of one macro in adjacent cycles, the status initialization, APB access to the quota
+file, scan shift or enable hold. Each row gives the answer in this project and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 54
+
+   * - #
+     - Finding
+     - Severity
+     - Answer, and the run or test
+   * - L-1
+     - A clock gate cannot drive a macro clock pin, and the gate moves the macro edge and the enable's
+       setup point.
+     - serious
+     - Each gate drives its pin through a buffer (the BUFx12 that the tree builder puts on the gated
+       net), gate and buffer within 3.1 and 3.2 um of the pin, with 27 to 29 ps of pin slew against
+       60 ps. The gate is fed from a tree net chosen for the macro pin's lead, which stays at 50 ps
+       (implementation plan, Second base at 1.2 GHz) and is reached from -15 to +58 ps. Every enable
+       meets at its gate with at least 115 ps at SS. Sign-off setup and hold at SS and FF are in the
+       README (r16, r17).
+   * - L-2
+     - The flow's clock steps move each gate to its macro's origin and reconnect macro clock pins
+       around it.
+     - serious
+     - ``flow/macro_gates.tcl`` puts each macro gate back at its pin after the general gate move and
+       fixes it there. ``flow/macro_gates_cts.tcl`` schedules a macro by moving its gate's clock input
+       and never touches a macro clock pin. ``make lp-macro-clocks`` reports each pin with its gate and
+       fails on a pin reached from anything but its own gate through buffers; the sign-off command's
+       equivalence check passes, and the power figure shows every macro's clock edges equal to its
+       enabled share (r16, r17).
+   * - L-3
+     - CI is at 20 minutes and the new level adds about 8 to 10.
+     - moderate
+     - CI runs its checks in lanes side by side after the sources are made (``scripts/run_checks.py
+       --lanes``) and keeps every check it ran before. With the second base's function group,
+       placement, floorplan check, equivalence, early check and proofs added, 22 checks took 10 min
+       from a clean clone with an empty HOME while other runs shared the machine (README).
+   * - L-4
+     - The kit's macro models drive read data unknown after an edge with the enable low.
+     - low
+     - The equality is stated at the block's ports. ``make lp-proofs`` proves the way, bucket state and
+       quota modules equal to the metal version's under the kit's read rule. The quota unit's
+       ``quota_count`` and ``quota_limit`` differ after an operation that did not read the quota file,
+       and are proved equal only after an enabled read; the select unit uses them only for an INSERT,
+       which reads it, an argument made by reading (verification notes, Second base).

@@ -454,3 +454,134 @@ straddles the north edge lands on the block's M9 straps. Feeding the grade also 
 those pads that fall on its straps takes VDD to 2.07% and VSS to 2.17% on the same layout, within the
 3% limit. The grid itself is release 1.0's. The integration notes state the edge rows as a
 requirement on the chip.
+
+Second base at 1.2 GHz
+----------------------
+
+Release 1.3 is the next tape-out base of the 1.2 GHz part. The tenant guard of the release 1.2 metal
+version goes into the RTL, and the clock of every macro is gated by its own enable. At its ports the
+second base behaves as the metal version, cycle for cycle, with lower power. It keeps the release 1.2
+base's outline, pins and pin order, the grade's floorplan, macro places, grid and feed points, and the
+release 1.2 spare plan. Its sign-off level is ``ct_slice_1g2lp``.
+
+Sources
+~~~~~~~
+
+The RTL is the metal version's copy (the grade's chain of patches, then the tenant guard's RTL and
+bench patches in ``metal/``, with its model-written vector files) with one more patch,
+``lp/ct_slice_1g2lp.rtl.patch``, applied under ``build/1g2lp/src``. The bench and vector files are the
+metal version's, unchanged. The tenant guard's owner register, which the metal version made from a
+spare flop, is an ordinary register of the select unit here.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the 23 macro clock pins has a clock gate of its own on ``ct_clock_gate``, in the macro's
+wrapper. Its enable is exactly the enable of that pin, so an edge is removed only where the macro
+would do nothing, and its test enable is ``scan_en``, so scan shift clocks the macros as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock pin
+     - Gate enable (the pin's own)
+   * - 256x128 and 256x64 of each way (``ct_entry_key_ram``, ``ct_entry_info_ram``)
+     - ``clk``
+     - ``ce_in``: read (``hash_valid``) or the way's write
+   * - 256x32 status macro (``ct_status_ram``)
+     - ``clk``
+     - ``ce_in``: read, status write or initialization
+   * - 128x64 quota file (``ct_quota_ram``)
+     - ``rclk``, ``wclk``
+     - ``ren_in``, ``wen_in``
+
+The project's macro models keep their read data on an edge with the enable low, while the kit's own
+models drive it unknown, so a gated wrapper equals an ungated one at its read data only after a read.
+Each way and the status logic capture a macro's read data only at the edge after its read, so each
+module that holds a macro is proved equal at its outputs to its ungated version under the kit's read
+rule (verification notes, Second base). The quota unit loads ``quota_count`` and ``quota_limit`` at
+every capture edge, after an enabled read or not, and uses them only for an insert, which reads the
+quota file. Those two outputs are therefore equal only after an enabled read, which the proof states.
+
+Clock structure and macro lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's clock gate cannot drive a macro clock pin (25 fF with its wire) within the 60 ps clock-pin
+slew limit. Driven directly, the pin sees about 300 ps of slew at SS on the placed layout. Each gate
+therefore drives its pin through a buffer: the BUFx12 that the tree builder puts on the gated net, or a
+BUFx4 that the clock step adds where the builder left none. Gate and buffer stand at the pin, on the pin
+side of the macro, within 3.1 and 3.2 um of it (run r17). ``flow/macro_gates.tcl`` places each gate
+beside its pin after the general gate move and fixes it there, and stops the flow if a pin is not driven
+by a gate with that pin's own enable. ``flow/macro_gates_cts.tcl`` schedules each macro by moving its
+gate's clock input, through a buffer of its own, to the net of the ungated tree within 80 um whose
+arrival brings the macro pin nearest to the register mean less the lead. No step connects a macro clock
+pin to anything but its gate's branch, and ``flow/report_macro_clocks.tcl`` reports each pin with its
+gate, the buffer that drives it, its arrival, lead, slew and the gate's enable slack.
+
+The lead stays at L = 50 ps, derived for the grade (Speed grade at 1.2 GHz, Clock lead of the macros):
+the paths on both sides of the macros and the macros' 50 ps of input hold are those of the grade, and
+the gate does not move them. The gate and its buffer add 58 to 64 ps at SS between the gate's clock
+input and the macro pin (run r17), so the gate is fed about 110 ps ahead of the register mean, from a
+net nearer the root than the macro pins of the grade took.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable sets up at the gate's clock input, which the lead and the gate's own delay put about 110 ps
+ahead of the register mean at SS. The way and status enables are short logic on the hash register
+(``hash_valid``) and the write path's registers, and the quota enables are short logic on the quota
+unit's registers, so each of the 23 enables is timed at its gate and reported by
+``flow/report_macro_clocks.tcl``. An enable that missed would move a cycle earlier into a register of
+its own, with the macro's own enable unchanged; none needed it.
+
+Power budget
+~~~~~~~~~~~~
+
+Each macro takes 1.345 pJ on each edge of each clock pin, enabled or not, so a free-running
+single-port macro's clock pin draws 3.24 mW at 833 ps, and the quota file's two pins 6.46 mW. Gated, a
+pin draws that power times the share of cycles in which its enable is high. The power report's
+instance list and the workload's activity of the metal version (run r15, ``scripts/macro_power.py``)
+give the shares and what gating saves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro class
+     - Macros
+     - Enabled share of cycles
+     - Clock-pin power free-running (mW)
+     - Saved by gating (mW)
+   * - 256x128 (way keys)
+     - 10
+     - 0.360
+     - 32.36
+     - 20.71
+   * - 256x64 (way entries)
+     - 10
+     - 0.361
+     - 32.36
+     - 20.68
+   * - 256x32 (status)
+     - 1
+     - 0.631
+     - 3.24
+     - 1.19
+   * - 128x64 quota file, read and write
+     - 1
+     - 0.097 and 0.067
+     - 6.46
+     - 5.92
+   * - all
+     - 22
+     -
+     - 74.42
+     - 48.50
+
+The workload run includes its start, the quota programming over APB, the status initialization and the
+drain at its end, so a way macro is enabled in 36% of its cycles, below the 50 to 55% of one read every
+two cycles that the architecture plan assumed. The metal version draws 209.2 mW, so the second base is
+expected at about 161 mW, with the gates and their buffers adding well under 1 mW. The goal is 185 mW.
+The logic beside the macros (registers, gates, clock tree and leakage) is about 11 mW of the total, and
+the fixed macro power for IR drop is 119.4 mW, so no further recovery by register gating, Vt or leakage
+can move the figure by more than a few milliwatts.

@@ -112,6 +112,18 @@ Checks of our own
    * - ``make grade-proofs``
      - each changed module of the grade equals the ECO version's at its outputs
      - a copy of each module with one fault (Speed grade, below)
+   * - ``make lp-proofs``
+     - each module of the second base that holds a macro equals the metal version's under the kit's
+       read rule, and the capture rule that two of the proofs assume
+     - copies with a gate on the wrong enable and a capture register that never clears (Second base,
+       below)
+   * - ``make lp-macro-clocks``
+     - every macro clock pin is driven through buffers from a gate whose enable is the pin's own
+     - the release 1.2 base's final database, whose macro clock pins hang on the ungated tree (exit 1 at
+       the first pin)
+   * - ``make lp-kit-rule-bench``
+     - the bench passes with macro models that give a random word after an edge with the enable low
+     - a copy that reads the quota file's data one edge after an APB read (Second base, below)
 
 Not checked
 -----------
@@ -492,3 +504,101 @@ runs the locked bench with the grade's figures: 16 of 16 runs, 24 of 24, 99.1% (
 The random runs of the workload and table runs now refuse most of their updates of present keys, since
 their tenants are drawn at random; successful updates are exercised by the vector files and the directed
 tests.
+
+Second base
+-----------
+
+The second base (``ct_slice_1g2lp``) runs the metal version's bench copy and vector files unchanged on
+its own RTL, which is the metal version's with the gating patch. The gates change no cycle at any port,
+so nothing in the bench was added for them.
+
+Results of the sign-off command on the second base's RTL and netlists (run r17): bench 16 of 16 runs,
+gate simulation 24 of 24, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283), mutants 29 of
+30 and 19 of 20. The survivors are the initial value of tenant 130's one-over bit, as in every version
+since the frozen one, and ``u_quota.clear`` stuck at 0 for tenant 130's over-quota flag in the control
+group. The second was also the one survivor of the control group in the release run of the release 1.2
+metal version (r15), whose record gave 20 of 20 from the sign-off run before it. The bench is locked for
+this release, so neither survivor got a new test here.
+
+Module proofs
+~~~~~~~~~~~~~
+
+Each module that holds a macro is proved equal at its outputs to the metal version's, by k-induction in
+SymbiYosys at depth 6 (``lp/proofs``, ``make lp-proofs``). Both copies use one macro model with the
+kit's read rule (``lp/proofs/kit_rule_macros.sv``). An edge with the enable high returns a word that is
+an input of the proof and the same for both copies, and an edge with the enable low returns a free
+word of the copy's own. In the gated copy that second kind of edge never comes, so its macro holds its
+data. The model stores no words. Instead it keeps the last command it performed (write, address, data
+and mask) and a bit that toggles with each command, and the miter asserts both equal in the two
+copies. Two macros that start equal and perform the same commands at the same edges hold the same
+words, so up to the first edge at which the commands differ, a run with real macros is a run of the
+model, and the command checks cover that edge too. A gate that drops or adds an edge breaks the
+toggle bit even where the pins are equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - What is proved
+     - Assumed
+   * - ``ct_way``
+     - every output in every cycle, both macros' commands
+     - equal start; ``capture_enable`` only at the edge after one with ``read_enable``; ``scan_en`` low
+   * - ``ct_bucket_state``
+     - every output in every cycle (WAYS = 10), the status macro's commands, the 256 hand registers
+     - as ``ct_way``
+   * - ``ct_quota``
+     - every output in every cycle, except ``quota_count`` and ``quota_limit``, which are compared at
+       each capture that follows an enabled read; both ports' commands
+     - equal start; ``scan_en`` low
+   * - ``ct_forward``
+     - ``read_valid`` is high only at an edge after one with ``hash_valid`` high, reset or not
+     - none
+
+The capture rule that the way and bucket state proofs assume is what the ``ct_forward`` proof shows.
+In ``ct_slice`` every way and the bucket state take ``read_enable`` from ``hash_valid`` and
+``capture_enable`` from ``read_valid``; that wiring was read, not proved.
+
+The quota unit loads ``quota_count`` and ``quota_limit`` at every capture edge, also after an
+operation that did not read the quota file (a LOOKUP, UPDATE or AGE with no credit or access in that
+slot). The metal version then loads the free word and the second base the word it held, so the two
+outputs differ there, and the strict form of the assertion fails on exactly that trace. The select unit
+uses both only for an INSERT, which reads the quota file, and ``select_charge_count``, which it loads
+from them for every operation, is used by the quota unit only with a charge, which only an INSERT
+makes. That argument is by reading the select and quota RTL; no proof covers it at the block's ports.
+
+The four proofs took 62 s in CI, one after another (``ct_bucket_state`` about 30 s, the rest under
+20 s each). Depth 5 also proves; depth 4 leaves the induction undecided, which fails the target. Each
+proof failed on a bad copy: the key macro's gate enabled by reads only (a key write dropped), the
+status macro's gate enabled the same way, the quota file's write clock gated by the read enable, and
+``read_valid`` that never clears once set. Without the capture rule the way proof fails at its
+outputs, so the read rule is what the proof turns on. The make target failed on a copy of the project
+whose gating patch enabled the key macro's gate by reads only.
+
+Bench under the kit's read rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-kit-rule-bench`` builds the locked bench in Verilator with macro models that follow the kit's
+read rule (``lp/kit_rule_models``): after an edge with the enable low the read data becomes a fresh
+random word, since Verilator has two states. It runs the twelve bench runs of the metal version and of
+the second base, each from its copy's folder and each with a seed of its own, and a run passes only
+if the models also report how many random words they gave. On the metal version, whose macros are
+clocked free, every run passes; the quota run alone gave the quota file 304,329 random words. This
+backs by simulation, over the bench's runs, the argument above that no port depends on
+``quota_count`` or ``quota_limit`` after an operation that did not read the quota file. On the second
+base the models give no random word, since the gates remove every edge with the enable low, so there
+the check adds nothing to the bench.
+
+A copy of the metal version's RTL that takes an APB read's result from the quota file's read data one
+edge after the read failed every run (for example a read of register 038 returned 000074e4 for 00000018
+in the workload run), while the bench with the project's models failed only its APB run. Capturing a
+way's key match at every edge instead of under its enable passed, because those registers are read
+only in the cycle after they capture, so no port sees the difference.
+
+Macro clocks
+~~~~~~~~~~~~
+
+``make lp-macro-clocks`` reads the final layout and walks from each of the 23 macro clock pins back
+through buffers to a clock gate, whose enable must be the pin's own, and stops on any other driver.
+It reports the arrival, the lead on the register mean, the pin slew and the gate's enable slack at SS
+from the layout's parasitics. It runs among the second base's own checks.
