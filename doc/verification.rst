@@ -514,11 +514,13 @@ so nothing in the bench was added for them.
 
 Results of the sign-off command on the second base's RTL and netlists (run r17): bench 16 of 16 runs,
 gate simulation 24 of 24, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283), mutants 29 of
-30 and 19 of 20. The survivors are the initial value of tenant 130's one-over bit, as in every version
-since the frozen one, and ``u_quota.clear`` stuck at 0 for tenant 130's over-quota flag in the control
-group. The second was also the one survivor of the control group in the release run of the release 1.2
-metal version (r15), whose record gave 20 of 20 from the sign-off run before it. The bench is locked for
-this release, so neither survivor got a new test here.
+30 and 20 of 20. The survivor is the initial value of tenant 130's one-over bit, as in every version
+since the frozen one. In the trial runs of r16 the control group's draw also kept mutant 107
+(``u_quota.clear`` stuck at 0 for tenant 130's over-quota flag), which survived, 19 of 20; so did the
+release run of the release 1.2 metal version (r15), whose record gave 20 of 20 from the run before it.
+In both r17 runs the sign-off command set mutant 107 aside by its rule for changes to a RAM's idle pins
+or unused reads and drew another, so the draw on the same RTL differs between runs. The bench is locked
+for this release, so the survivor got no new test here.
 
 Module proofs
 ~~~~~~~~~~~~~

@@ -287,3 +287,25 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal (spares included)
      - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal
      - ``r15_release_1_2.rst``
+   * - r16
+     - 25e483e to 7aaf190
+     - second base trials a to d, each to GDS and the sign-off command: gate placement, spare reach, request-input hold, slew margin
+     - +20.8 a, +22.7 b, +22.5 c, +33.6 d
+     - 0
+     - +10.0 a, +5.4 b, +9.8 c, +8.8 d
+     - -
+     - 0
+     - 5,413 a to 5,481 d
+     - -
+     - ``r16_second_base.rst``
+   * - r17
+     - af60a49
+     - six versions from a clean checkout: SIGNOFF PASS on all six, release bars on the second base
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal, +33.6 second base
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal, +8.8 second base
+     - -
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal, 5,481 second base (spares included)
+     - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal, 37,869 second base
+     - ``r17_release_1_3.rst``

@@ -47,6 +47,22 @@ ct_slice_1g2,setup_slack_ns,0.031357
 ct_slice_1g2,synth_cells,25793
 ct_slice_1g2,timed_endpoints,28984
 ct_slice_1g2,wire_length_um,523262
+ct_slice_1g2lp,bench_cycles_per_kop,2000
+ct_slice_1g2lp,bench_fairness_deviation_pct,12
+ct_slice_1g2lp,bench_hit_latency_cycles,6
+ct_slice_1g2lp,cell_area_um2,5480.93
+ct_slice_1g2lp,core_area_um2,50266.4
+ct_slice_1g2lp,die_area_um2,52262.2
+ct_slice_1g2lp,excepted_endpoints,352
+ct_slice_1g2lp,exceptions,20
+ct_slice_1g2lp,hold_slack_ns,0.008762
+ct_slice_1g2lp,max_delays_ns,0.833
+ct_slice_1g2lp,period_ns,0.833
+ct_slice_1g2lp,power_mw,160.716
+ct_slice_1g2lp,setup_slack_ns,0.033551
+ct_slice_1g2lp,synth_cells,25879
+ct_slice_1g2lp,timed_endpoints,29298
+ct_slice_1g2lp,wire_length_um,534473
 ct_slice_1g2s-base,bench_cycles_per_kop,2000
 ct_slice_1g2s-base,bench_fairness_deviation_pct,12
 ct_slice_1g2s-base,bench_hit_latency_cycles,6
