@@ -6,7 +6,9 @@ quota file, CLOCK victim selection under tenant quotas and an age-out write path
 insert, update and age requests on one valid/ready stream, one every two cycles, and sends misses,
 evictions and aged-out entries to the slow path. It is built flat in ASAP7 at 1.0 GHz, with 22 macros
 and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline. Release 1.2 gives the
-grade a tape-out base with spare cells and makes one functional change on it in metal alone.
+grade a tape-out base with spare cells and makes one functional change on it in metal alone. Release
+1.3 is the 1.2 GHz part's second base: that change in RTL, and the clock of every macro gated by its
+own enable, which takes the workload's power from 209.2 to 160.7 mW.
 
 ![Final frozen layout: macros, placed cells, pins on the west and south edges, power straps (run r07)](doc/ct_slice_layout.png)
 
@@ -17,11 +19,12 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15 |
-| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15) |
-| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15) |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 and r17 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 and r17 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15 and r17 |
+| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 |
+| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 |
+| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17) |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -39,6 +42,12 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
   INSERT past its quota step, whose key is held by another tenant is answered REJECT_TENANT (code 11)
   and changes nothing (interface note, Tenant guard). Every cell, fill and every untouched net is the
   base's; `doc/eco.rst` is the note of the change.
+- **1.3 second base**: the metal version's function, cycle for cycle at every port, from RTL (the
+  metal version's copy with the gating patch in `lp/`), laid out afresh on the grade's floorplan,
+  macro places and grid with the release 1.2 spare plan, in the release 1.2 base's outline, pins and
+  pin order. Each of the 23 macro clock pins has a clock gate of its own, enabled by exactly that pin's
+  enable and placed with its buffer at the pin (implementation plan, Second base at 1.2 GHz). It runs
+  the metal version's bench and vectors unchanged.
 
 Release 1.1 is the grade as run r13 built it from a clean checkout of 3c22fc9: SIGNOFF PASS, then
 `signoff run --release` passed on it with the record check, and on both 1.0 versions of the same build
@@ -55,32 +64,42 @@ with the record check. The base's spare plan and the metal stage were chosen by 
 
 ![Release 1.2 base with its spare cells and clusters marked (run r15)](runs/r15_spares.png)
 
+Release 1.3 is the second base as run r17 built it from a clean checkout of af60a49, with releases
+1.0 to 1.2 in the same run: SIGNOFF PASS on all six versions, with the final DEFs of releases 1.0 to 1.2
+byte for byte those of r15 and their rows of `runs/signoff.csv` unchanged. `signoff run --release`
+then passed on the second base of that build, with the record check. Its layout is that of trial d of
+run r16.
+
+![Release 1.3 second base with its spare clusters and macro clock gates marked (run r17)](runs/r17_second_base.png)
+
 ## Targets and results
 
-| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) |
-|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps |
-| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps |
-| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps |
-| port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met | met | met |
-| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 | 2000 | 2000 |
-| lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 | 6 | 6 |
-| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) |
-| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) |
-| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 |
-| outline, pins, pin order | the ECO version's (grade); the grade's (base); the base's (metal) | - | - | unchanged | unchanged | unchanged |
-| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares |
-| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left |
-| metal-only change | base layers, pins, pin order and outline unchanged; M8 and M9 held | - | - | - | - | met; V7, M8, V8 and M9 held; M1 to M7 and V1 to V6 changed |
-| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells |
-| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points |
-| power on the workload run | - | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW |
-| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 |
-| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
-| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) |
-| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r17) |
+|---|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps | +33.6 ps |
+| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps | +8.8 ps |
+| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps | +644.2 ps |
+| port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met | met | met | met |
+| throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 |
+| lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
+| ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) |
+| cells | at most 50,000 synthesized (twice the estimate of 25,000) | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) | 25,879 synthesized, 37,869 placed (924 spares and 66 tie cells among them) |
+| die area, fixed at RTL freeze | 52,260 to 52,264 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 |
+| outline, pins, pin order | the ECO version's (grade); the grade's (base); the base's (metal); the 1.2 base's (second base) | - | - | unchanged | unchanged | unchanged | unchanged |
+| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares | 54.8%, 54.5% without the spares |
+| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left | 924 in 66 clusters, 2.51% of the other 36,879 placed logic cells; farthest logic cell 26.1 um |
+| metal-only change | base layers, pins, pin order and outline unchanged; M8 and M9 held | - | - | - | - | met; V7, M8, V8 and M9 held; M1 to M7 and V1 to V6 changed | - |
+| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells | 13.1% of logic cells |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points | 1.27% (8.9 mV) on the grade's feed points |
+| power on the workload run | at most 185 mW for the second base | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW | 160.7 mW |
+| power by class: macro, then internal, switching and leakage of the cells and macros, then clock, sequential and combinational logic | - | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.4 mW | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.5 mW | 197.5; 79.8, 6.2, 2.9; 2.6, 3.0, 5.2 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 149.2; 32.0, 6.4, 2.9; 2.6, 3.3, 5.6 mW |
+| macro clock gating | each macro clock pin behind its own gate, enabled by that pin's enable | - | - | - | - | - | 23 gates; enabled share 0.360 (256x128), 0.361 (256x64), 0.631 (256x32), 0.097 and 0.067 (quota read and write); lead -15 to +58 ps; pin slew at most 28.6 ps; worst enable slack +115.4 ps (flow, SS) |
+| routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 | M2 to M7 signals |
+| DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
+| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) |
+| ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted | - |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
 r12, r13 and r15. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
@@ -89,7 +108,13 @@ release 1.0's feed points is from r09. The release 1.2 figures come from run r15
 spare figures from `scripts/report_spares.py` on its final DEFs, and the trials that chose the spare
 plan are in r14. Figures from runs that rest on the SRAMs' typical-only timing views
 (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
-`runs/signoff.csv` holds the recorded figures of the five versions.
+`runs/signoff.csv` holds the recorded figures of the six versions. The second base's figures come from
+run r17 on commit af60a49: its macro clock figures from `make lp-macro-clocks` on that layout (the
+flow's parasitics, SS), its enabled shares from `scripts/macro_power.py` on r17's power run, and the
+trials that led to it are in r16. The power by class of the earlier versions is from their r15 runs.
+The macro class is the macros' Liberty power with the fixed macro power for IR drop (119.4 mW at 1.2
+GHz); the internal, switching and leakage figures leave that fixed power out, and clock, sequential,
+combinational and macro add up to the total.
 
 ## Building and testing
 
@@ -97,22 +122,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the reference model's tests and compares the locked limits. For each release 1.0 version, for
-the grade and for the release 1.2 metal version it runs the sign-off command's function group (design,
-bench, coverage, mutants) on the RTL; the release 1.2 base has the grade's RTL. It synthesizes and places the frozen version and the grade, checks each placed floorplan and its scan chains against the plan,
-proves each placed netlist equal to its RTL, proves the grade's three changed modules equal to the ECO
-version's, and runs the sign-off command's early checks on each placed layout. It ends with a line of
-passed and failed checks.
+It runs the reference model's tests, compares the locked limits and makes every version's sources.
+Then, side by side in lanes of their own, it runs the sign-off command's function group (design,
+bench, coverage, mutants) on the RTL of each release 1.0 version, the grade, the release 1.2 metal
+version and the second base (the release 1.2 base has the grade's RTL); it synthesizes and places the
+frozen version, the grade and the second base, checks each placed floorplan and its scan chains
+against the plan, proves each placed netlist equal to its RTL and runs the sign-off command's early
+checks on each placed layout; and it proves the grade's three changed modules equal to the ECO
+version's, the second base's three modules that hold a macro equal to the metal version's under the
+kit's read rule, and runs the bench under that read rule. It ends with a line per check and the total
+time (7 minutes 13 seconds on 15 cores from a clean clone, beside the release run r17).
 
     make signoff
 
 rebuilds everything from a clean checkout: the frozen layout to GDS, the ECO on it, the grade from its
-own sources, the release 1.2 base with its spares, the metal change on the base's final database, and
-the five sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco`, `build/handoff/1g2`,
-`build/handoff/1g2s-base` and `build/handoff/1g2s-metal`: GDS, DEF, LEF, Liberty per corner, netlist,
-SPEF, SDC by mode and the pin-order file, which is the same file in all five). It then runs the sign-off
-command on each version and the project's own checks on each final netlist. It took 66 minutes on 15
-cores in run r15. Each layout
+own sources, the release 1.2 base with its spares, the metal change on the base's final database, the
+second base, and the six sets of hand-off views (`build/handoff/frozen`, `build/handoff/eco`,
+`build/handoff/1g2`, `build/handoff/1g2s-base`, `build/handoff/1g2s-metal` and `build/handoff/1g2lp`:
+GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order file, which is the same
+file in all six). It then runs the sign-off command on each version and the project's own checks on
+each final netlist. It took 78 minutes on 15 cores in run r17. Each layout
 stage is a file target on the content of its inputs, so only what changed is built again. The target
 fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
 of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
@@ -126,33 +155,42 @@ team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `m
 `make grade-equivalence`, `make grade-proofs` and `make own-checks-1g2`, and for release 1.2
 `make spare-gds`, `make spare-handoff`, `make spare-picture`, `make metal-source`, `make metal-synth`,
 `make metal-layout`, `make metal-handoff`, `make check-design-1g2s`, `make own-checks-1g2s-base` and
-`make own-checks-1g2s-metal`.
+`make own-checks-1g2s-metal`, and for release 1.3 `make lp-source`, `make lp-synth`, `make lp-place`,
+`make lp-gds`, `make lp-handoff`, `make lp-equivalence`, `make lp-proofs`, `make lp-kit-rule-bench`,
+`make lp-macro-clocks`, `make lp-spare-picture`, `make check-design-1g2lp` and `make own-checks-1g2lp`.
+`scripts/macro_power.py` gives the macro classes' enabled shares and the power by class of one or two
+sign-off runs.
 
 ## What the project needs
 
 - The sign-off command `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs the
   block off. Its configurations are `signoff/ct_slice.toml`, which includes the locked limits of
   release 1.0 and runs the ECO version with `-D variant=eco` against the same limits,
-  `signoff/ct_slice_1g2.toml`, which includes the grade's locked limits, and `signoff/ct_slice_1g2s.toml`,
+  `signoff/ct_slice_1g2.toml`, which includes the grade's locked limits, `signoff/ct_slice_1g2s.toml`,
   which includes the grade's locked limits and adds none, for the release 1.2 base and, with
-  `-D variant=metal`, the metal version.
+  `-D variant=metal`, the metal version, and `signoff/ct_slice_1g2lp.toml`, which includes the second
+  base's locked limits (the grade's, with a power goal of at most 185 mW).
 - The team's synthesis, layout, simulation and equivalence tools, reached only through `tools/` (see
   `tools/README.rst` for versions and which tool runs each step).
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and KLayout (pictures, GDS merge), Verilator,
-  SymbiYosys with Yosys and Yices (the grade's module proofs), GNU make, patch, Python 3 with pytest.
+  SymbiYosys with Yosys and Yices (the module proofs), GNU make, patch, Python 3 with pytest.
   `.ci/run` installs the packages that a fresh machine lacks.
 
 The project's own checks cover what the sign-off command does not measure: a scan shift simulation
 through every chain of the routed netlist, a four-state simulation in which no control output is
 unknown after reset, the SLVT share, and the floorplan, pin-order and scan-chain check. They run on the
-five final netlists, and on the two release 1.2 versions the spare report runs too (spares by type and
-in use, clusters, the farthest logic cell from a cluster, utilization with and without spares). The design is flat, so there is no timing across a hierarchy to check.
+six final netlists, and on the two release 1.2 versions and the second base the spare report runs too
+(spares by type and in use, clusters, the farthest logic cell from a cluster, utilization with and
+without spares). On the second base the floorplan check also holds the macros to the grade's places,
+and the macro clock report walks every macro clock pin back to its own gate and fails on any other
+driver. The design is flat, so there is no timing across a hierarchy to check.
 
 ## Design state
 
 - RTL freeze: commit bca3979. The frozen release's RTL has not changed since. The ECO's RTL and test
-  changes are patches in `eco/`, the grade's timing changes a patch in `grade/`, and the tenant guard's
-  RTL and bench changes patches in `metal/`, each applied to a copy under `build/`. The reference model
+  changes are patches in `eco/`, the grade's timing changes a patch in `grade/`, the tenant guard's
+  RTL and bench changes patches in `metal/`, and the macro clock gates of the second base a patch in
+  `lp/`, each applied to a copy under `build/`. The reference model
   has the tenant guard as a setting that is off for every earlier version.
 - The outline is frozen with it: core 274.59 x 183.06 um, die 278.91 x 187.38 um (derived in the
   implementation plan, Outline). The grade keeps it, and its pins and pin order, as the sign-off
@@ -160,8 +198,10 @@ in use, clusters, the farthest logic cell from a cluster, utilization with and w
   against the grade's, and the metal version keeps the base's cells, fill and layers from V7 up.
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
-  which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps.
-- Open items: none. The pending lists are empty for all five versions (r15).
+  which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps. In
+  the second base each macro clock pin hangs on its own gate and buffer at the pin, and the gate's
+  clock input is moved to reach the lead.
+- Open items: none. The pending lists are empty for all six versions (r17).
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
   mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
   of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
@@ -177,6 +217,17 @@ in use, clusters, the farthest logic cell from a cluster, utilization with and w
   capture registers of ways 0 to 3, 8 and 9 sit in the band, not in their pin channels, because a trial
   with them in the channels lost 30 ps in the select stage (r10); the grade's IR figure needs the
   chip's pad rows across the block's north and south edges (integration notes, Power grid).
+- Weaknesses of the second base: the quota unit's `quota_count` and `quota_limit` equal the metal
+  version's only after an operation that read the quota file, and that no port depends on them
+  otherwise is argued from the RTL and shown by the bench under the kit's read rule, not proved; the
+  module proofs assume both copies start equal and hold `scan_en` low, and the wiring of the capture
+  rule in `ct_slice` was read, not proved; the 256x128 macros, whose clock pins sit at the field's
+  north edge, reach a lead of -15 to +24 ps against the 50 ps aimed at (r17); hold at FF is +8.8 ps at
+  a scan input, so the request inputs keep at least the release 1.2 base's +8.7 ps by a small margin;
+  the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs; in the trial
+  runs (r16), and in the release run of the release 1.2 metal version (r15), which that record did not
+  list, a second mutant was drawn and survived in the control group (`u_quota.clear` stuck at 0 for
+  tenant 130's over-quota flag, 19 of 20), while both r17 runs set it aside by rule and drew another.
 
 ## Layout of the repository
 
@@ -192,6 +243,7 @@ in use, clusters, the farthest logic cell from a cluster, utilization with and w
 | `eco/` | the ECO's RTL and bench patches and its make stages |
 | `grade/` | the 1.2 GHz grade's RTL patch, make stages and module proofs |
 | `metal/` | the tenant guard's RTL and bench patches, its source script and the release 1.2 make stages |
+| `lp/` | the second base's gating patch, source script, make stages, module proofs and kit-rule macro models |
 | `scripts/` | project checks and support scripts |
 | `signoff/` | sign-off configurations, a file for each version of a configuration, locked limits |
 | `tools/` | everything that names the team's tools |
