@@ -571,17 +571,18 @@ give the shares and what gating saves.
      - 1
      - 0.097 and 0.067
      - 6.46
-     - 5.92
+     - 5.93
    * - all
      - 22
      -
      - 74.42
-     - 48.50
+     - 48.51
 
-The workload run includes its start, the quota programming over APB, the status initialization and the
-drain at its end, so a way macro is enabled in 36% of its cycles, below the 50 to 55% of one read every
-two cycles that the architecture plan assumed. The metal version draws 209.2 mW, so the second base is
-expected at about 161 mW, with the gates and their buffers adding well under 1 mW. The goal is 185 mW.
-The logic beside the macros (registers, gates, clock tree and leakage) is about 11 mW of the total, and
-the fixed macro power for IR drop is 119.4 mW, so no further recovery by register gating, Vt or leakage
-can move the figure by more than a few milliwatts.
+The workload run, as the sign-off command simulates it, enables a way macro in 36% of its cycles, below
+the 50 to 55% that one read every two cycles would give. The run's cycles outside the sustained stream
+(its start, the quota programming over APB, the status initialization and the drain) are the likely
+cause; we did not measure them apart. The metal version draws 209.2 mW, so the second base is expected
+at about 161 mW, with the gates and their buffers adding well under 1 mW. The goal is 185 mW. The logic
+beside the macros (registers, gates, clock tree and leakage) is about 11 mW of the total, and the fixed
+macro power for IR drop is 119.4 mW, so no further recovery by register gating, Vt or leakage can move
+the figure by more than a few milliwatts.
