@@ -422,8 +422,9 @@ file, scan shift or enable hold. Each row gives the answer in this project and t
      - moderate
      - CI runs its checks in lanes side by side after the sources are made (``scripts/run_checks.py
        --lanes``) and keeps every check it ran before. With the second base's function group,
-       placement, floorplan check, equivalence, early check and proofs added, 22 checks took 10 min
-       from a clean clone with an empty HOME while other runs shared the machine (README).
+       placement, floorplan check, equivalence, early check, proofs and the bench under the kit's read
+       rule added, 23 checks took 6 min 46 s from a clean clone of a0b0617 with an empty HOME, and
+       7 min 13 s beside the release run r17.
    * - L-4
      - The kit's macro models drive read data unknown after an edge with the enable low.
      - low

@@ -155,3 +155,5 @@ pad rows must go on across the block's north and south edges at the same 34.56 u
 of the rows that straddle an edge must land on the block's M9 straps where they overlap them. The
 feed points of the grade's IR check (``flow/ct_slice_1g2.feeds.toml``) are those pads, and with them the
 grade drops 2.07% on VDD and 2.17% on VSS (run r09). Without the straddling VDD row it drops 3.12%.
+The second base of release 1.3 draws 160.7 mW on the workload against the grade's 208.3 mW, and drops
+1.05% on VDD and 1.27% on VSS at the same points (run r17).

@@ -131,7 +131,8 @@ against the plan, proves each placed netlist equal to its RTL and runs the sign-
 checks on each placed layout; and it proves the grade's three changed modules equal to the ECO
 version's, the second base's three modules that hold a macro equal to the metal version's under the
 kit's read rule, and runs the bench under that read rule. It ends with a line per check and the total
-time (7 minutes 13 seconds on 15 cores from a clean clone, beside the release run r17).
+time (6 minutes 46 seconds on 15 cores from a clean clone of a0b0617; 7 minutes 13 seconds beside
+the release run r17).
 
     make signoff
 
