@@ -8,7 +8,7 @@ PYTHON ?= python3
 # Sources in the order that design.json gives them
 BENCH_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES := tb/ct_slice_tb_runs.svh
+BENCH_INCLUDES := tb/ct_slice_tb_runs.svh tb/ct_slice_tb_over_quota.svh
 BENCH_DATA := tests/cases/basic.vec tests/cases/quota.vec tests/cases/age.vec
 
 .PHONY: bench-verilator

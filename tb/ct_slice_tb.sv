@@ -960,6 +960,7 @@ module ct_slice_tb;
     endfunction
 
     `include "ct_slice_tb_runs.svh"
+    `include "ct_slice_tb_over_quota.svh"
 
   endclass
 

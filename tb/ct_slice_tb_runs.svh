@@ -1709,6 +1709,8 @@
       tenant_pairs(0, TENANTS / 2 - 3, TENANTS - 1, TENANTS - 4);
       tenant_pairs(TENANTS / 2 - 2, TENANTS / 2 - 1, 3, 0);
       check_events();
+
+      every_tenant_back_at_limit();
     endtask
 
     // OVER-QUOTA STATE OF EVERY TENANT
