@@ -187,7 +187,7 @@
      $finish;
 --- a/tb/ct_slice_tb_pkg.sv
 +++ b/tb/ct_slice_tb_pkg.sv
-@@ -176,6 +176,11 @@
+@@ -179,6 +179,11 @@
      bit [15:0] count [TENANTS];
      bit [15:0] limit [TENANTS];
  
@@ -199,7 +199,7 @@
      bit enable;
      bit key_stale;
      bit [15:0] epoch;
-@@ -343,7 +348,7 @@
+@@ -346,7 +351,7 @@
        int oldest;
        oldest = -1;
        for (int w = 0; w < WAYS; w++)
@@ -208,7 +208,7 @@
            if (oldest < 0 || remaining(entry[bucket][w].timeout) < remaining(entry[bucket][oldest].timeout))
              oldest = w;
        return oldest;
-@@ -367,6 +372,7 @@
+@@ -370,6 +375,7 @@
        int bucket;
        int way;
        int victim;
@@ -216,7 +216,7 @@
  
        op = request.opcode[1:0];
        state = request.opcode[5:2];
-@@ -399,8 +405,12 @@
+@@ -402,8 +408,12 @@
          OP_INSERT: begin
            way = find_way(bucket, request.key);
            victim = -1;
@@ -230,7 +230,7 @@
            end
            else if (way >= 0) begin
              entry[bucket][way].tcp_state = state;
-@@ -408,17 +418,25 @@
+@@ -411,17 +421,25 @@
              entry[bucket][way].timeout = renewed_timeout();
              referenced[bucket][way] = 1;
              response.status = ST_UPDATED;
@@ -354,7 +354,7 @@
        drain();
        check_quota(4);
  
-@@ -1779,3 +1816,621 @@
+@@ -1779,3 +1816,638 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask
@@ -449,6 +449,23 @@
 +      return make_request(OP_LOOKUP, 250, key_in_bucket(255));
 +    endfunction
 +
++    // A full bucket: the tenants given, then the filler up to WAYS. Where they are more than WAYS, the
++    // last fillers among them are dropped, so that the other tenants keep their order.
++    typedef int layout_t [$];
++
++    function layout_t full_layout(int tenants [$], int filler);
++      layout_t layout;
++      layout = tenants;
++      for (int w = layout.size() - 1; w >= 0 && layout.size() > WAYS; w--)
++        if (layout[w] == filler)
++          layout.delete(w);
++      while (layout.size() < WAYS)
++        layout.push_back(filler);
++      if (layout.size() != WAYS)
++        fail($sformatf("a layout of %0d tenants does not fit %0d ways", tenants.size(), WAYS));
++      return layout;
++    endfunction
++
 +    // Renews the tenant's entries in each bucket in a shuffled order, one epoch apart, so that the
 +    // own oldest entry is seldom the lowest way.
 +    task spread_ages(int buckets [$], int tenant);
@@ -507,14 +524,14 @@
 +
 +      // T beside free ways, in a full bucket, in equal ages, beside over-quota O, and absent
 +      fill_bucket(10, '{F, T, F, T, T});
-+      fill_bucket(11, '{T, F, F, T, F, F, T, F, F, F});
++      fill_bucket(11, full_layout('{T, F, F, T, F, F, T}, F));
 +      fill_bucket(12, '{F, F, F});
-+      fill_bucket(13, '{F, F, F, F, F, F, F, F, F, F});
-+      fill_bucket(14, '{F, O, O, F, T, T, T, F, O, F});
++      fill_bucket(13, full_layout('{F}, F));
++      fill_bucket(14, full_layout('{F, O, O, F, T, T, T, F, O}, F));
 +      fill_bucket(15, '{O, T, O, T, F});
 +      fill_bucket(16, '{F, T, T, F, T});
-+      fill_bucket(18, '{F, O, O, F, T, T, T, F, O, F});
-+      fill_bucket(8, '{T, T, T, T, T, T, T, T, T, T});
++      fill_bucket(18, full_layout('{F, O, O, F, T, T, T, F, O}, F));
++      fill_bucket(8, full_layout('{T}, T));
 +      drain();
 +      spread_ages('{8, 10, 11, 14, 15, 18}, T);
 +
@@ -684,9 +701,9 @@
 +      if (kind == FIRST_ENTRY || kind == CREDIT_TO_ZERO)
 +        layout = '{filler, filler, filler};
 +      else if (same && kind == CHARGE_SWEEP)
-+        layout = '{filler, tenant, sweeper, tenant, filler, tenant, filler, filler, filler, filler};
++        layout = full_layout('{filler, tenant, sweeper, tenant, filler, tenant}, filler);
 +      else if (same && (kind == CREDIT_SWEEP || kind == CREDIT_STILL_OVER))
-+        layout = '{filler, tenant, filler, tenant, filler, tenant, filler, filler, filler, filler};
++        layout = full_layout('{filler, tenant, filler, tenant, filler, tenant}, filler);
 +      else if (same && ages_out(kind))
 +        layout = '{tenant, filler, tenant, tenant, filler, tenant, filler};
 +      else
@@ -695,10 +712,10 @@
 +
 +    function void a_layout(int kind, int tenant, int sweeper, int filler, ref int layout [$]);
 +      case (kind)
-+        CHARGE_SWEEP: layout = '{filler, sweeper, filler, filler, filler, filler, filler, filler, filler, filler};
++        CHARGE_SWEEP: layout = full_layout('{filler, sweeper}, filler);
 +        CREDIT_SWEEP, CREDIT_STILL_OVER, CREDIT_TO_ZERO:
-+          layout = '{filler, tenant, filler, filler, filler, filler, filler, filler, filler, filler};
-+        MATE_CREDIT: layout = '{filler, tenant ^ 1, filler, filler, filler, filler, filler, filler, filler, filler};
++          layout = full_layout('{filler, tenant}, filler);
++        MATE_CREDIT: layout = full_layout('{filler, tenant ^ 1}, filler);
 +        CREDIT_AGE, CREDIT_BELOW: layout = '{tenant, filler, filler};
 +        default: layout = '{filler, filler};
 +      endcase
@@ -865,15 +882,15 @@
 +      write_register(ADDR_EPOCH, eco_epoch);
 +      sync_plan();
 +
-+      fill_bucket(20, '{F, T, F, T, F, T, T, F, F, F});
++      fill_bucket(20, full_layout('{F, T, F, T, F, T, T}, F));
 +      fill_bucket(21, '{T, F, T, T, F});
 +      fill_bucket(22, '{F, F, T, F});
 +      fill_bucket(23, '{T, F, T, T, F, F});
 +      fill_bucket(24, '{T, F, T, F});
-+      fill_bucket(25, '{F, T, T, F, F, F, F, F, F, F});
++      fill_bucket(25, full_layout('{F, T, T}, F));
 +      fill_bucket(26, '{F, F});
-+      fill_bucket(27, '{F, O, O, F, T, T, T, F, O, F});
-+      fill_bucket(28, '{T, S, T, S, F, T, S, F, F, F});
++      fill_bucket(27, full_layout('{F, O, O, F, T, T, T, F, O}, F));
++      fill_bucket(28, full_layout('{T, S, T, S, F, T, S}, F));
 +      fill_bucket(29, '{T, F, T, F});
 +      fill_bucket(30, '{T, T, T, F});
 +      drain();

@@ -1,7 +1,10 @@
 package ct_slice_tb_pkg;
 
   // SIZES
-  localparam int WAYS = 10;
+`ifndef BENCH_WAYS
+  `define BENCH_WAYS 10
+`endif
+  localparam int WAYS = `BENCH_WAYS;         // ways of the design under test
   localparam int BUCKETS = 256;
   localparam int TENANTS = 256;
   localparam int QUEUE_DEPTH = 4;
