@@ -260,22 +260,22 @@
                  victim = own_oldest(bucket, request.tenant);
 --- a/tb/ct_slice_tb_runs.svh
 +++ b/tb/ct_slice_tb_runs.svh
-@@ -277,11 +277,11 @@
-     task run_vectors();
+@@ -280,11 +280,11 @@
+       suffix = WAYS == 10 ? "" : $sformatf("_w%0d", WAYS);
        watchdog_edges = 200000;
        start_run();
--      play_vectors("tests/cases/basic.vec");
-+      play_vectors({source_root(), "tests/cases/basic.vec"});
+-      play_vectors({"tests/cases/basic", suffix, ".vec"});
++      play_vectors({source_root(), "tests/cases/basic", suffix, ".vec"});
        start_run();
--      play_vectors("tests/cases/quota.vec");
-+      play_vectors({source_root(), "tests/cases/quota.vec"});
+-      play_vectors({"tests/cases/quota", suffix, ".vec"});
++      play_vectors({source_root(), "tests/cases/quota", suffix, ".vec"});
        start_run();
--      play_vectors("tests/cases/age.vec");
-+      play_vectors({source_root(), "tests/cases/age.vec"});
+-      play_vectors({"tests/cases/age", suffix, ".vec"});
++      play_vectors({source_root(), "tests/cases/age", suffix, ".vec"});
      endtask
  
      // SAME BUCKET
-@@ -457,7 +457,8 @@
+@@ -460,7 +460,8 @@
        end
        check_quota(U);
  
@@ -285,7 +285,7 @@
        send_inserts(21, 1, T);
        send_inserts(22, 1, T);
        send_inserts(23, 1, T);
-@@ -808,7 +809,7 @@
+@@ -811,7 +812,7 @@
          fail($sformatf("offers landed in one phase only (%0d even, %0d odd)", offer_waits[0], offer_waits[1]));
        note($sformatf("%0d offers met an open slot, %0d waited one cycle", offer_waits[0], offer_waits[1]));
  
@@ -294,7 +294,7 @@
        set_limit(40, 3);
        sync_plan();
        send_inserts(60, 3, 40);
-@@ -1271,6 +1272,42 @@
+@@ -1274,6 +1275,42 @@
        for (int t = 50; t < 63; t++)
          check_quota(t);
        check_events();
@@ -337,7 +337,7 @@
      endtask
  
      // BACKPRESSURE
-@@ -1653,14 +1690,14 @@
+@@ -1656,14 +1693,14 @@
        check_quota(2);
        check_quota(3);
  
@@ -354,7 +354,7 @@
        drain();
        check_quota(4);
  
-@@ -1779,3 +1816,638 @@
+@@ -1782,3 +1819,638 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask

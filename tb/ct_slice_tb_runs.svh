@@ -274,14 +274,17 @@
       note($sformatf("%s: %0d requests played", path, requests));
     endtask
 
+    // Files written for another way count than 10 carry it in their names (basic_w8.vec).
     task run_vectors();
+      string suffix;
+      suffix = WAYS == 10 ? "" : $sformatf("_w%0d", WAYS);
       watchdog_edges = 200000;
       start_run();
-      play_vectors("tests/cases/basic.vec");
+      play_vectors({"tests/cases/basic", suffix, ".vec"});
       start_run();
-      play_vectors("tests/cases/quota.vec");
+      play_vectors({"tests/cases/quota", suffix, ".vec"});
       start_run();
-      play_vectors("tests/cases/age.vec");
+      play_vectors({"tests/cases/age", suffix, ".vec"});
     endtask
 
     // SAME BUCKET
