@@ -17,6 +17,7 @@ include lp/lp.mk
 include lp/proofs.mk
 include lp/kit_rule_bench.mk
 include tb/bench.mk
+include tb/bench_w8.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
