@@ -101,7 +101,8 @@ ci:
 	  "lp.early_1g2lp=make early-1g2lp" \
 	  "proofs.proofs_1g2=make grade-proofs" \
 	  "proofs.proofs_1g2lp=make lp-proofs" \
-	  "proofs.kit_rule_bench=make lp-kit-rule-bench"
+	  "proofs.kit_rule_bench=make lp-kit-rule-bench" \
+	  "bench_w8.bench_w8=make bench-w8"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
