@@ -102,7 +102,7 @@
        if (req_valid === 1'b1 && req_ready === 1'b1) begin
          request_taken = 1;
          if (core_low_edges > 0)
-@@ -966,8 +996,41 @@
+@@ -967,8 +997,41 @@
    bench_sequence bench;
  
    // TEST SELECTION
@@ -144,7 +144,7 @@
      bench = new();
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -980,23 +1043,15 @@
+@@ -981,23 +1044,15 @@
      void'($value$plusargs("max_errors=%d", max_errors));
      note($sformatf("test=%s, clk period %0.3f ns", test_name, period_ns));
  
@@ -176,7 +176,7 @@
      if (expected_responses.size() != 0 || expected_records.size() != 0)
        fail("outputs left outstanding at the end");
      note($sformatf("%0d requests accepted, %0d responses, %0d records, %0d APB reads, %0d writes, %0d PSLVERR",
-@@ -1005,6 +1060,8 @@
+@@ -1006,6 +1061,8 @@
      for (int i = 0; i < STATUS_CODES; i++)
        note($sformatf("  %s %0d", status_name(i), status_seen[i]));
      note($sformatf("  records MISS %0d EVICTED %0d AGED %0d", reason_seen[0], reason_seen[1], reason_seen[2]));
@@ -354,7 +354,7 @@
        drain();
        check_quota(4);
  
-@@ -1782,3 +1819,638 @@
+@@ -1784,3 +1821,638 @@
          tenant_over_quota(2 * k + 1, inserter_for_odd, 2 * k + 1, 2 * k);
        end
      endtask
