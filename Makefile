@@ -86,7 +86,6 @@ ci:
 	  "release10.function_eco=make check-design-eco" \
 	  "functions.function_1g2=make check-design-1g2" \
 	  "functions.function_1g2s=make check-design-1g2s" \
-	  "functions.function_1g2lp=make check-design-1g2lp" \
 	  "frozen.place=make place" \
 	  "frozen.floorplan=make floorplan-check" \
 	  "frozen.equivalence=make equivalence" \
@@ -102,7 +101,10 @@ ci:
 	  "proofs.proofs_1g2=make grade-proofs" \
 	  "proofs.proofs_1g2lp=make lp-proofs" \
 	  "proofs.kit_rule_bench=make lp-kit-rule-bench" \
-	  "bench_w8.bench_w8=make bench-w8"
+	  "second_base.function_1g2lp=make check-design-1g2lp" \
+	  "second_base.bench_w8=make bench-w8" \
+	  "second_base.clear_proofs=make lp-clear-proofs" \
+	  "second_base.clear_faults=make lp-clear-faults"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
