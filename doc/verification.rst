@@ -13,7 +13,8 @@ Reference model
 specifies, with the hash, the table, CLOCK hands, counts, limits, registers and the ECO policy behind a
 flag. ``tests/test_model.py`` holds twelve directed tests of its rules and replays each vector file.
 ``model/make_vectors.py`` writes the vector files in ``tests/cases/`` (basic, quota, age), which the
-bench plays to cross-check its own scoreboard against the model. Two deliberately broken rules (a
+bench plays to cross-check its own scoreboard against the model. The 10-way files use the frozen
+policy, and the 8-way files (``basic_w8.vec`` and so on) the ECO policy with the tenant guard. Two deliberately broken rules (a
 tie-break of the own-oldest choice and the reference clearing of the sweep) failed five and two of the
 tests.
 
@@ -55,7 +56,8 @@ watchdog.
    * - ``table``
      - every bucket's CLOCK hand and every tenant's over-quota state
    * - ``quota``
-     - every tenant one and two over its limit across a neighbour's credit and limit write
+     - every tenant one and two over its limit across a neighbour's credit and limit write, and every
+       tenant brought back to its limit by a credit, seen by the victim of the next insert
 
 The bench prints three figures: ``cycles_per_kop`` (2000 against a limit of 2000),
 ``hit_latency_cycles`` (6 against 7) and ``fairness_deviation_pct``. The fairness criterion is that,
@@ -604,3 +606,95 @@ Macro clocks
 through buffers to a clock gate, whose enable must be the pin's own, and stops on any other driver.
 It reports the arrival, the lead on the register mean, the pin slew and the gate's enable slack at SS
 from the layout's parasitics. It runs among the second base's own checks.
+
+Way count and the over-quota clear
+----------------------------------
+
+The bench takes the way count from the define ``BENCH_WAYS``, which is 10 when it is not given. The
+scoreboard, the fills and sweeps, the own-oldest and fairness cases and the table and age runs already
+followed ``WAYS``. The ``vectors`` run plays ``*_w8.vec`` at 8 ways, and the ECO bench patch builds the
+full buckets of its runs with ``full_layout``, which pads a list of tenants with the filler up to
+``WAYS`` and, at fewer ways, drops the last fillers, so the named tenants keep their ways. At 10 ways
+every layout is the one it replaced.
+
+Bench at 8 ways
+~~~~~~~~~~~~~~~
+
+``make bench-w8`` copies the second base's RTL with the top's ``WAYS`` default set to 8, builds the
+bench with ``BENCH_WAYS`` = 8 and runs its twelve runs at 833 ps from the second base's source folder.
+The derivative's own RTL patch comes with its release, so this copy stands in for it. All twelve runs
+pass, with 2000 cycles per 1000 operations, a hit latency of 6 cycles and a fairness deviation of 3
+points. Before the change two runs failed at 8 ways: ``vectors`` had no 8-way files, and
+``eco_at_limit`` overflowed bucket 11 with a ten-entry layout. The target stops if it does not find
+exactly one default of 10 to change.
+
+At 10 ways the bench runs of all five versions were compared with the runs before the change. Apart
+from the simulator's time and speed lines, every log was the same.
+
+Over-quota clear
+~~~~~~~~~~~~~~~~
+
+The quota run now ends with a pass over every tenant. After a core reset, tenant t takes ways 0 to 2 of
+bucket t, and a filler tenant (255 for tenants 0 to 127, then 0 for the rest, after a FLUSH) takes the
+other ways. The tenant's limit is set to 1, two below its count. Two inserts of the filler evict two of
+the tenant's entries, and the second brings the tenant back to its limit. An insert in the next slot,
+with the spacing checked, and another one after all tenants of the pass, must take the filler's own
+oldest entry and leave the tenant's last one. If the tenant still counted as over quota, CLOCK would take
+that entry instead, so each clear shows in a response and a slow-path record. The first probe reads
+the clear through the credit forwarding (``previous_clear``) and the second from the stored over-quota
+bit. The pass adds 3,584 requests and 1,024 evictions to the run, and its requests draw from their own
+random source, so the runs that follow in the same simulation keep their stimulus.
+
+``scripts/clear_faults.py`` (``make lp-clear-faults``) plants two faults in copies of the second base's
+quota unit and runs its quota run, which also holds the ECO and tenant guard tests, on each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Tenant 130
+     - Tenant 71
+     - Tenant 255
+   * - clear stuck at 0 (mutant 107)
+     - passes
+     - passes
+     - passes
+   * - lost clear (clear and the credit's recompute both dropped)
+     - fails at 289.4 us
+     - fails at 128.0 us
+     - fails at 245.1 us
+   * - lost clear, bench before this change
+     - passes
+     - fails at 128.0 us
+     - fails at 245.1 us
+
+Each lost clear fails on a slow-path record whose victim is the tenant that should have been back at
+its limit. The bench as it stood missed it for tenant 130, since the tenant's neighbour's limit write
+recomputed the bit before any insert looked at it.
+
+No input sequence shows the clear stuck at 0. The clear lowers a one-over tenant's bit at the edge of
+its credit (edge 5 of the crediting operation), and the credit's recompute writes the same value one
+edge later. In between, nothing that matters reads the bit:
+
+* Only an INSERT uses the over-quota bits, through ``tenant_over`` in the ways and ``forward_over``,
+  both captured at edge 3 of the operation, one edge after its read.
+* An operation one slot behind captures at the credit's own edge, which still sees the old bit, and
+  takes the clear from ``previous_clear``, which the clear does not feed.
+* Requests transfer only on even edges, so no operation captures at the edge after a credit. The quota
+  unit's own assertion that no insert reads in the cycle of a credit holds this in every bench run.
+* A reset at the credit's edge stops the recompute, but initialisation then clears every bit before a
+  request is accepted.
+
+The first part is proved. ``lp/proofs/ct_quota_clear.sby`` (``make lp-clear-proofs``) compares the
+second base's quota unit with a planted copy by k-induction at depth 6, under the kit's read rule as the
+gating proofs do. Every output and register is equal in every cycle, except that the over-quota vectors
+may differ in the faulty tenant's bit while its credit's recompute is pending, or after a reset that no
+initialisation write has followed yet. The proofs pass for tenants 130, 71 and 255 in about 19 s each,
+and the same proof fails on the lost clear of tenant 130 at step 3, as the target expects. That only an
+INSERT reads the bits, the capture edges and the order of reset and initialisation were read in the RTL,
+not proved, and the proofs assume that both copies start equal and that ``scan_en`` is low.
+
+The clear stuck at 0 is therefore a survivor that no test reaches. The clear duplicates what the
+recompute does one edge later, and the design is not changed to remove a mutant. The sign-off
+command sets it aside by its own rule in the draws since r17.
+
