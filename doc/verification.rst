@@ -628,8 +628,11 @@ points. Before the change two runs failed at 8 ways: ``vectors`` had no 8-way fi
 ``eco_at_limit`` overflowed bucket 11 with a ten-entry layout. The target stops if it does not find
 exactly one default of 10 to change.
 
-At 10 ways the bench runs of all five versions were compared with the runs before the change. Apart
-from the simulator's time and speed lines, every log was the same.
+At 10 ways the bench logs of all five versions from CI on 38bef1f were compared with those of run
+r17. The eleven runs other than ``quota`` differ only in their file paths and in the line number of
+the final ``$finish``. In the quota run the counts differ only by the pass over every tenant below (one
+more core reset, 2,560 more INSERTED, 1,024 more INSERTED_EVICT and EVICTED records), and every count of
+the ECO and tenant guard tests that follow it in the same simulation is unchanged.
 
 Over-quota clear
 ~~~~~~~~~~~~~~~~
