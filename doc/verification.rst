@@ -626,7 +626,7 @@ The derivative's own RTL patch comes with its release, so this copy stands in fo
 pass, with 2000 cycles per 1000 operations, a hit latency of 6 cycles and a fairness deviation of 3
 points. Before the change two runs failed at 8 ways: ``vectors`` had no 8-way files, and
 ``eco_at_limit`` overflowed bucket 11 with a ten-entry layout. The target stops if it does not find
-exactly one default of 10 to change.
+exactly one default of 10 to change, as it did on a copy whose top already had 8.
 
 At 10 ways the bench logs of all five versions from CI on 38bef1f were compared with those of run
 r17. The eleven runs other than ``quota`` differ only in their file paths and in the line number of
@@ -672,7 +672,8 @@ quota unit and runs its quota run, which also holds the ECO and tenant guard tes
      - fails at 245.1 us
 
 Each lost clear fails on a slow-path record whose victim is the tenant that should have been back at
-its limit. The bench as it stood missed it for tenant 130, since the tenant's neighbour's limit write
+its limit. The script fails when an outcome differs from the one it expects, as it did on the bench
+before this change. The bench as it stood missed it for tenant 130, since the tenant's neighbour's limit write
 recomputed the bit before any insert looked at it.
 
 No input sequence shows the clear stuck at 0. The clear lowers a one-over tenant's bit at the edge of

@@ -130,9 +130,10 @@ frozen version, the grade and the second base, checks each placed floorplan and 
 against the plan, proves each placed netlist equal to its RTL and runs the sign-off command's early
 checks on each placed layout; and it proves the grade's three changed modules equal to the ECO
 version's, the second base's three modules that hold a macro equal to the metal version's under the
-kit's read rule, and runs the bench under that read rule. It ends with a line per check and the total
-time (6 minutes 46 seconds on 15 cores from a clean clone of a0b0617; 7 minutes 13 seconds beside
-the release run r17).
+kit's read rule, and runs the bench under that read rule. It also runs the second base's bench at 8
+ways on a copy of its RTL with `WAYS` = 8 (`make bench-w8`), the proofs of the over-quota clear and the
+bench on copies with planted clear faults. It ends with a line per check and the total time (26
+checks in 7 minutes 27 seconds on 15 cores from a clean clone of 38bef1f).
 
     make signoff
 
@@ -158,7 +159,9 @@ team's simulator), `make synth`, `make place`, `make gds`, `make eco-source`, `m
 `make metal-layout`, `make metal-handoff`, `make check-design-1g2s`, `make own-checks-1g2s-base` and
 `make own-checks-1g2s-metal`, and for release 1.3 `make lp-source`, `make lp-synth`, `make lp-place`,
 `make lp-gds`, `make lp-handoff`, `make lp-equivalence`, `make lp-proofs`, `make lp-kit-rule-bench`,
-`make lp-macro-clocks`, `make lp-spare-picture`, `make check-design-1g2lp` and `make own-checks-1g2lp`.
+`make lp-macro-clocks`, `make lp-spare-picture`, `make check-design-1g2lp`, `make own-checks-1g2lp`,
+`make lp-clear-proofs` and `make lp-clear-faults`, and for the 8-way derivative's bench
+`make bench-w8`. The bench takes its way count from the define `BENCH_WAYS` (10 when not given).
 `scripts/macro_power.py` gives the macro classes' enabled shares and the power by class of one or two
 sign-off runs.
 
@@ -225,10 +228,19 @@ driver. The design is flat, so there is no timing across a hierarchy to check.
   rule in `ct_slice` was read, not proved; the 256x128 macros, whose clock pins sit at the field's
   north edge, reach a lead of -15 to +24 ps against the 50 ps aimed at (r17); hold at FF is +8.8 ps at
   a scan input, so the request inputs keep at least the release 1.2 base's +8.7 ps by a small margin;
-  the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs; in the trial
-  runs (r16), and in the release run of the release 1.2 metal version (r15), which that record did not
-  list, a second mutant was drawn and survived in the control group (`u_quota.clear` stuck at 0 for
-  tenant 130's over-quota flag, 19 of 20), while both r17 runs set it aside by rule and drew another.
+  the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs.
+- A second survivor that no test reaches: `u_quota.clear` stuck at 0 for one tenant's over-quota flag,
+  drawn in the control group and surviving in the release run of the release 1.2 metal version (r15)
+  and in the trials r16, and set aside by the sign-off command's rule since r17. The credit's recompute
+  writes the same value one edge later. Module proofs show for tenants 130, 71 and 255 that the planted
+  clear changes the over-quota vector only in that cycle, or after a reset before initialisation; that
+  no insert reads the vector in that cycle is argued from the RTL and the quota unit's own assertion, not
+  proved (verification notes, Over-quota clear). The quota run now shows every tenant's return to its
+  limit at the ports, and it catches a clear that is lost altogether, which the bench before this
+  missed for tenant 130.
+- The 8-way bench runs on a copy of the second base's RTL with the top's `WAYS` default set to 8, not on
+  the derivative's own patch, and only the bench runs there: coverage, mutants and gate simulation at
+  8 ways come with the derivative.
 
 ## Layout of the repository
 
@@ -238,7 +250,7 @@ driver. The design is flat, so there is no timing across a hierarchy to check.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the simulation models of the four macros |
 | `model/` | Python reference model and the vector generator, with the release as a setting |
 | `tb/` | self-checking testbench, scan shift and reset checks |
-| `tests/` | model tests; `tests/cases/` holds the generated vector files |
+| `tests/` | model tests; `tests/cases/` holds the generated vector files, at 10 ways and at 8 (`*_w8.vec`) |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout flow settings and scripts, pin-order file, feed points |
 | `eco/` | the ECO's RTL and bench patches and its make stages |
