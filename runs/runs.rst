@@ -309,3 +309,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal, 5,481 second base (spares included)
      - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal, 37,869 second base
      - ``r17_release_1_3.rst``
+   * - r18
+     - f5c3c22
+     - six versions from a clean checkout with the new bench: SIGNOFF PASS on all six, final DEFs as r17
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal, +33.6 second base
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal, +8.8 second base
+     - -
+     - 0
+     - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal, 5,481 second base (spares included)
+     - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal, 37,869 second base
+     - ``r18_bench_way_count.rst``
