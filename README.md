@@ -19,12 +19,12 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 and r17 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15 and r17 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15 and r17 |
-| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 |
-| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 |
-| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17) |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17 and r18 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17 and r18 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15, r17 and r18 |
+| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 and r18 |
+| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17 and r18 |
+| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17), SIGNOFF PASS again in r18 |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -72,6 +72,11 @@ run r16.
 
 ![Release 1.3 second base with its spare clusters and macro clock gates marked (run r17)](runs/r17_second_base.png)
 
+Run r18 rebuilt all six versions from a clean checkout of f5c3c22, whose bench takes its way count as
+a setting and whose quota run shows every tenant's over-quota clear at the ports: SIGNOFF PASS on all
+six, with final DEFs byte for byte those of r17 and `runs/signoff.csv` unchanged. The release rows keep
+their sources and records; the bench that judges them is now that of f5c3c22.
+
 ## Targets and results
 
 | Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r17) |
@@ -97,12 +102,14 @@ run r16.
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 | M2 to M7 signals |
 | DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
 | RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
-| bench and gate simulation | every run passes | pass | pass | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) | pass (16 of 16 runs; 24 of 24 on the netlists) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; 30 of 30 in r18 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass (r18: 12 of 12 runs; 24 of 24 on the netlists) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24); at 8 ways on a copy of its RTL, 12 of 12 (`make bench-w8`) |
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted | - |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
-r12, r13 and r15. The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
+r12, r13 and r15. The bench, gate simulation, coverage and mutant figures of every version were
+repeated by run r18 on commit f5c3c22 with the current bench, and only the frozen version's mutant
+count moved (the sign-off command set its survivor aside in that run's draw). The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
 (dbbf29b) and r12 (a612d89), whose final DEF r13 and r15 repeated byte for byte, and its IR figure on
 release 1.0's feed points is from r09. The release 1.2 figures come from run r15 on commit 2db5e11, the
 spare figures from `scripts/report_spares.py` on its final DEFs, and the trials that chose the spare
