@@ -150,7 +150,7 @@ second base, and the six sets of hand-off views (`build/handoff/frozen`, `build/
 `build/handoff/1g2`, `build/handoff/1g2s-base`, `build/handoff/1g2s-metal` and `build/handoff/1g2lp`:
 GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by mode and the pin-order file, which is the same
 file in all six). It then runs the sign-off command on each version and the project's own checks on
-each final netlist. It took 78 minutes on 15 cores in run r17. Each layout
+each final netlist. It took 73 minutes on 15 cores in run r18. Each layout
 stage is a file target on the content of its inputs, so only what changed is built again. The target
 fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
 of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
@@ -212,7 +212,7 @@ driver. The design is flat, so there is no timing across a hierarchy to check.
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps. In
   the second base each macro clock pin hangs on its own gate and buffer at the pin, and the gate's
   clock input is moved to reach the lead.
-- Open items: none. The pending lists are empty for all six versions (r17).
+- Open items: none. The pending lists are empty for all six versions (r18).
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
   mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
   of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
