@@ -698,11 +698,10 @@ and the same proof fails on the lost clear of tenant 130 at step 3, as the targe
 INSERT reads the bits, the capture edges and the order of reset and initialisation were read in the RTL,
 not proved, and the proofs assume that both copies start equal and that ``scan_en`` is low.
 
-With this bench, run r18 gave every version 12 of 12 bench runs and 24 of 24 gate simulation runs,
-with coverage and the mutant results of r17 (the frozen version's survivor was set aside in that
-run's draw, so it caught 30 of 30).
-
 The clear stuck at 0 is therefore a survivor that no test reaches. The clear duplicates what the
 recompute does one edge later, and the design is not changed to remove a mutant. The sign-off
 command sets it aside by its own rule in the draws since r17.
 
+With this bench, run r18 gave every version 12 of 12 bench runs and 24 of 24 gate simulation runs,
+with coverage and the mutant results of r17 (the frozen version's survivor was set aside in that
+run's draw, so it caught 30 of 30).
