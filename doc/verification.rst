@@ -689,9 +689,10 @@ edge later. In between, nothing that matters reads the bit:
 * A reset at the credit's edge stops the recompute, but initialisation then clears every bit before a
   request is accepted.
 
-The first part is proved. ``lp/proofs/ct_quota_clear.sby`` (``make lp-clear-proofs``) compares the
+That the planted clear changes nothing but that one cycle is proved. ``lp/proofs/ct_quota_clear.sby`` (``make lp-clear-proofs``) compares the
 second base's quota unit with a planted copy by k-induction at depth 6, under the kit's read rule as the
-gating proofs do. Every output and register is equal in every cycle, except that the over-quota vectors
+gating proofs do. Every output, register and macro command is equal in every cycle (the credited
+count while it is in use), except that the over-quota vectors
 may differ in the faulty tenant's bit while its credit's recompute is pending, or after a reset that no
 initialisation write has followed yet. The proofs pass for tenants 130, 71 and 255 in about 19 s each,
 and the same proof fails on the lost clear of tenant 130 at step 3, as the target expects. That only an
