@@ -140,7 +140,8 @@ version's, the second base's three modules that hold a macro equal to the metal 
 kit's read rule, and runs the bench under that read rule. It also runs the second base's bench at 8
 ways on a copy of its RTL with `WAYS` = 8 (`make bench-w8`), the proofs of the over-quota clear and the
 bench on copies with planted clear faults. It ends with a line per check and the total time (26
-checks in 7 minutes 27 seconds on 15 cores from a clean clone of 38bef1f).
+checks in 7 minutes 27 seconds on 15 cores from a clean clone of 38bef1f, and in 7 minutes 28
+seconds from c061319).
 
     make signoff
 
