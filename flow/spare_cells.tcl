@@ -55,13 +55,34 @@ proc nearest {centers x y} {
     return $best
 }
 
+# WAYS
+# The ways are counted from the key macros, as the macro placement does. Their numbers must run from 0
+# without a gap, and no register may belong to a way without a macro.
+set way_pattern {g_way\\?\[(\d+)\\?\]}
+set ways {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp $way_pattern [$inst getName] -> way]} { error "spare cells: key macro [$inst getName] has no way number" }
+    lappend ways $way
+}
+set ways [lsort -integer $ways]
+if {[llength $ways] < 2 || $ways ne [lsort -integer -unique $ways] || [lindex $ways end] != [llength $ways] - 1} {
+    error "spare cells: cannot count the ways, key macros of ways {$ways}"
+}
+foreach inst [$block getInsts] {
+    if {[regexp $way_pattern [$inst getName] -> way] && $way >= [llength $ways]} {
+        error "spare cells: [$inst getName] belongs to way $way, but there are [llength $ways] key macros"
+    }
+}
+puts "spare cells: [llength $ways] ways"
+
 # CLUSTER CENTRES
 # One cluster sits at the registers of each group that a change is most likely to touch (names as
 # the netlist escapes them). The rest are chosen greedily on a grid of bins, each where it brings
 # the most logic cells within reach, until every logic cell is.
 set centers {}
 set groups {}
-for {set way 0} {$way < 10} {incr way} {
+foreach way $ways {
     lappend groups [list "g_way\\\[$way\\\].u_way.key_match"] [list "g_way\\\[$way\\\].u_way.own_tenant"]
 }
 lappend groups {u_select.select_code u_select.select_write_} {u_select.select_} {u_bucket_state.bucket_status}
