@@ -40,13 +40,14 @@ foreach entry $pins {
 }
 
 # WEST EDGE
-# Horizontal M4 pins from the south-west corner upwards, APB first, 10 M4 tracks apart, so that all
-# of them face the band below the macro columns.
+# Horizontal M4 pins from the south-west corner upwards, APB first, 10 M4 tracks apart unless the
+# settings close them up, so that all of them face the band below the macro columns.
 set pins [lsort -integer -index 0 [dict get $pins_by_edge west]]
 set first [expr {[$core yMin] / double($dbu) + 2.0}]
+set west_pitch [expr {[info exists ::env(WEST_PIN_PITCH_UM)] ? $::env(WEST_PIN_PITCH_UM) : 0.48}]
 set index 0
 foreach entry $pins {
-    set y [expr {$first + $index * 0.48}]
+    set y [expr {$first + $index * $west_pitch}]
     set y [expr {0.012 + round(($y - 0.012) / 0.048) * 0.048}]
     place_pin -pin_name [lindex $entry 1] -layer M4 -location [list 0 $y] -pin_size {0.4 0.024} -force_to_die_boundary
     incr index
