@@ -16,6 +16,7 @@ include metal/metal.mk
 include lp/lp.mk
 include lp/proofs.mk
 include lp/kit_rule_bench.mk
+include w8/w8.mk
 include tb/bench.mk
 include tb/bench_w8.mk
 include tools/bench_sim.mk
