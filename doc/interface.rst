@@ -27,6 +27,10 @@ metal version of release 1.2, in the same cycles, tenant guard included. Its RTL
 and gates the clock of each macro by that macro's own enable, which lowers its power and changes
 nothing at the ports or registers. Everything below that holds for the metal version holds for it.
 
+Release 1.4, the 8-way derivative (``ct_slice_w8``), is the second base's RTL with ``WAYS`` = 8. It is
+seen at its ports as the second base, in the same cycles, except where its smaller buckets show (see
+8-way derivative).
+
 Ports
 -----
 
@@ -621,3 +625,56 @@ Initialisation and FLUSH against traffic
 ``req_ready`` stays low while initialisation or a flush runs, so no request meets them. Responses and
 records that were queued before a flush still leave the queues during it. An APB quota access waits
 until the flush ends. Register accesses other than quota accesses complete during a flush.
+
+8-way derivative
+----------------
+
+Release 1.4 (``ct_slice_w8``) is the second base's RTL with the default of the top's ``WAYS`` parameter
+set to 8, and nothing else changed. Every rule above that names ``WAYS`` holds with 8, so each bucket
+has ways 0 to 7. The model follows the derivative with 8 ways and its ECO and tenant guard settings on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 10 ways
+     - 8 ways
+   * - ``WAYS``
+     - 10
+     - 8
+   * - Table capacity (256 buckets)
+     - 2,560 entries
+     - 2,048 entries
+   * - Valid entries in a full bucket
+     - 10
+     - 8
+   * - CLOCK hand
+     - way 0 to 9 (4 bits)
+     - way 0 to 7 (3 bits)
+   * - CLOCK sweep (INSERT, step 4)
+     - hand, hand+1, ... modulo 10
+     - hand, hand+1, ... modulo 8, and a victim in way 7 leaves the hand at 0
+   * - AGE requests that one bucket can need before AGE_NONE
+     - up to 10
+     - up to 8
+   * - Highest QUOTA_COUNT (one tenant holds the whole table)
+     - 2,560
+     - 2,048
+   * - Pins
+     - south and west edges in the order of the Ports table, west pins 0.48 um apart
+     - the same edges and order on a smaller outline, west pins 0.336 um apart
+
+A bucket is full two entries sooner. An INSERT of a ninth key into a bucket, from a tenant below its
+limit, therefore goes on to steps 4 to 6 (a CLOCK victim, the tenant's own oldest entry or REJECT_FULL)
+where 10 ways would still give it a free way. The quota rules and the way choices of INSERT and AGE are
+the same, over ways 0 to 7.
+
+The latency (a response can transfer at edge 6 at the earliest), the rate of one operation every two
+cycles, the response and slow-path codes and fields, and the register map are the same at both way
+counts. No response, slow-path record or register carries a way number, a CLOCK hand or a bucket
+status word, and no register reads the table. Initialisation and FLUSH clear one bucket per cycle and
+take 256 cycles at either count.
+
+The bucket status word is internal. At 8 ways it holds 24 bits of the 32-bit status macro word (valid
+bits in [7:0], reference bits in [15:8] and age bits in [23:16]) against 30 at 10 ways, and the unused
+top bits are written as zero. The CLOCK hands are kept apart from the word, in 3-bit flip-flops.
