@@ -76,6 +76,12 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     }
     if {$pair == $clock_after} {
         set x [snap_up [expr {$x + $clock_channel}] 0.054]
+        # The quota file's west pins lie beside its M4 supply bars. With an M5 track over them the router
+        # reaches them by a via whose M4 end touches the bars, so the column moves east by whole sites
+        # until its west edge lies midway between M5 tracks (0.012 um plus 0.048 um steps).
+        while {abs(fmod($x + 1e-6, 0.048) - 0.024) > 0.001} {
+            set x [expr {$x + 0.054}]
+        }
         lappend placements [list $quota_file $x $quota_y R0]
         lappend placements [list $status_ram $x $status_y R0]
         set x [expr {$x + $small_width}]
