@@ -2,6 +2,7 @@
 """Hold a placed or routed DEF and the flow settings to the floorplan and scan plan of ct_slice."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -22,6 +23,7 @@ PIN_CHANNEL_UM = 12.0
 # outline is computed again.
 UTILIZATION_TARGET = {"placed": 52.8, "routed": 54.0}
 UTILIZATION_TOLERANCE = 1.5
+ROW_UM = 0.27
 
 
 def read_settings(path):
@@ -122,12 +124,23 @@ def check_utilization(design, settings, sizes, stage, failures):
             continue
         area += sizes[master][0] * sizes[master][1]
     utilization = 100.0 * area / (width * height)
+    settings["placed_area"] = area
     target = UTILIZATION_TARGET[stage]
     verdict = "ok"
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         verdict = "FAIL"
         failures.append(f"utilization {utilization:.1f}% is off {target}% by more than {UTILIZATION_TOLERANCE} points")
     print(f"utilization {utilization:.1f}% (target {target} +- {UTILIZATION_TOLERANCE} at {stage}) {verdict}")
+
+
+def outline_at(area, utilization):
+    """Core width and height for the area at a utilization, 1.5:1 on the site and row grid.
+
+    The height is an even number of rows, so that 1.5 times it is a whole number of sites.
+    """
+    rows = 2 * round(math.sqrt(area / (utilization / 100.0) / 1.5) / ROW_UM / 2)
+    height = rows * ROW_UM
+    return round(1.5 * height, 3), round(height, 3)
 
 
 def check_macros(design, sizes, settings, ways, failures):
@@ -242,6 +255,17 @@ def check_pins(design, pins_path, failures):
     missing = set(planned) - {pin["name"].replace("\\", "") for pin in design["pins"]}
     for name in sorted(missing):
         failures.append(f"pin {name} of the pin-order file is missing")
+    # The west pins face the band: the highest lies below the lowest macro edge.
+    macro_bottoms = [item["y"] for item in design["components"]
+                     if item["master"].startswith("fake") and item["y"] is not None]
+    if by_edge["west"] and macro_bottoms:
+        highest = max(along for along, _, _ in by_edge["west"]) / design["units"]
+        lowest = min(macro_bottoms) / design["units"]
+        verdict = "ok" if highest < lowest else "FAIL"
+        if verdict == "FAIL":
+            failures.append(f"west pins reach {highest:.3f} um, above the lowest macro edge at {lowest:.3f} um")
+        print(f"west pins: highest at {highest:.3f} um, {lowest - highest:.3f} um below the lowest macro edge "
+              f"at {lowest:.3f} um {verdict}")
     for edge, pins in by_edge.items():
         pins.sort()
         for (_, before, previous), (_, order, name) in zip(pins, pins[1:]):
@@ -294,6 +318,9 @@ def main():
                         help="outline in um when the run overrode CORE_SIZE")
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--macros-from", help="DEF whose macro places and orientations must be kept")
+    parser.add_argument("--outline-at", type=float, metavar="PERCENT",
+                        help="also print the core that would hold this design's cells, taps and macros at this "
+                             "utilization")
     args = parser.parse_args()
 
     lef_dir = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
@@ -312,6 +339,10 @@ def main():
     sizes = read_lef_sizes(lefs)
     design = read_def(args.def_path)
     check_utilization(design, settings, sizes, args.stage, failures)
+    if args.outline_at:
+        width, height = outline_at(settings["placed_area"], args.outline_at)
+        print(f"outline at {args.outline_at}%: {settings['placed_area']:.1f} um2 of cells, taps and macros, "
+              f"core {width:.3f} x {height:.3f} um ({width * height:.1f} um2)")
     check_macros(design, sizes, settings, args.ways, failures)
     if args.macros_from:
         check_macro_places(design, sizes, args.macros_from, failures)
