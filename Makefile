@@ -22,8 +22,9 @@ include tb/bench_w8.mk
 include tools/bench_sim.mk
 include tb/checks.mk
 
-.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s check-design-1g2lp early early-1g2 early-1g2lp floorplan-check \
-    floorplan-check-1g2 floorplan-check-1g2lp final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
+.PHONY: ci model-test lock check-design check-design-eco check-design-1g2 check-design-1g2s check-design-1g2lp check-design-w8 \
+    early early-1g2 early-1g2lp early-w8 floorplan-check floorplan-check-1g2 floorplan-check-1g2lp floorplan-check-w8 \
+    final-floorplan-check signoff own-checks own-checks-eco own-checks-1g2 clean
 
 # REFERENCE MODEL
 model-test:
@@ -48,6 +49,9 @@ check-design-1g2s: metal-source
 check-design-1g2lp: lp-source
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants
 
+check-design-w8: w8-source
+	$(SIGNOFF) run $(W8_CONFIG) --only lock,design,bench,coverage,mutants
+
 # The early checks keep their reports apart from the function groups', which may run beside them.
 early: build/layout/placed.def
 	$(SIGNOFF) run $(CONFIG) --early build/layout/placed.def --out build/signoff/early-frozen
@@ -57,6 +61,9 @@ early-1g2: grade-place
 
 early-1g2lp: lp-place
 	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_BUILD)/layout/placed.def --out build/signoff/early-1g2lp
+
+early-w8: w8-place
+	$(SIGNOFF) run $(W8_CONFIG) --early $(W8_BUILD)/layout/placed.def --out build/signoff/early-w8
 
 floorplan-check: build/layout/placed.def
 	$(PYTHON) scripts/check_floorplan.py build/layout/placed.def --scan build/layout/placed_scan_chains.txt
@@ -68,6 +75,10 @@ floorplan-check-1g2: grade-place
 floorplan-check-1g2lp: lp-place
 	$(PYTHON) scripts/check_floorplan.py $(LP_BUILD)/layout/placed.def --config flow/config_1g2lp.mk \
 	    --scan $(LP_BUILD)/layout/placed_scan_chains.txt
+
+floorplan-check-w8: w8-place
+	$(PYTHON) scripts/check_floorplan.py $(W8_BUILD)/layout/placed.def --config flow/config_w8.mk --ways 8 \
+	    --scan $(W8_BUILD)/layout/placed_scan_chains.txt
 
 FLOORPLAN_CONFIG ?= flow/config.mk
 
@@ -105,7 +116,12 @@ ci:
 	  "second_base.function_1g2lp=make check-design-1g2lp" \
 	  "second_base.bench_w8=make bench-w8" \
 	  "second_base.clear_proofs=make lp-clear-proofs" \
-	  "second_base.clear_faults=make lp-clear-faults"
+	  "second_base.clear_faults=make lp-clear-faults" \
+	  "w8.function_w8=make check-design-w8" \
+	  "w8_layout.place_w8=make w8-place" \
+	  "w8_layout.floorplan_w8=make floorplan-check-w8" \
+	  "w8_layout.equivalence_w8=make w8-equivalence" \
+	  "w8_layout.early_w8=make early-w8"
 
 # FULL SIGN-OFF
 # The sign-off command judges the layout; the project's own checks cover what it does not measure.
@@ -149,12 +165,19 @@ own-checks-1g2lp:
 	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(LP_BUILD)/layout/ct_slice.def
 	$(MAKE) --no-print-directory lp-macro-clocks
 
-.PHONY: own-checks-1g2s-base own-checks-1g2s-metal own-checks-1g2lp spare-report
+# The derivative's own checks are the second base's, at 8 ways on its own outline.
+own-checks-w8:
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=$(W8_BUILD)/layout CHECKS_DIR=$(W8_BUILD)/checks \
+	    RTL_FILES="$(W8_RTL_FILES)" FLOORPLAN_CONFIG=flow/config_w8.mk FLOORPLAN_ARGS="--ways 8"
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_DEF=$(W8_BUILD)/layout/ct_slice.def
+	$(MAKE) --no-print-directory w8-macro-clocks
+
+.PHONY: own-checks-1g2s-base own-checks-1g2s-metal own-checks-1g2lp own-checks-w8 spare-report
 spare-report:
 	$(PYTHON) scripts/report_spares.py $(SPARE_REPORT_DEF) $(SPARE_REPORT_ARGS) \
 	    --lef $(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)
 
-signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff lp-handoff
+signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff lp-handoff w8-handoff
 	@failed=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(CONFIG) -D variant=eco $(SIGNOFF_FLAGS) || failed=1; \
@@ -162,6 +185,7 @@ signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff lp-han
 	$(SIGNOFF) run $(SPARE_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(SPARE_CONFIG) -D variant=metal $(SIGNOFF_FLAGS) || failed=1; \
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
+	$(SIGNOFF) run $(W8_CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	echo "own checks, frozen version"; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	echo "own checks, ECO version"; \
@@ -174,6 +198,8 @@ signoff: gds eco-layout handoff grade-handoff spare-handoff metal-handoff lp-han
 	$(MAKE) --no-print-directory own-checks-1g2s-metal || failed=1; \
 	echo "own checks, release 1.3 second base"; \
 	$(MAKE) --no-print-directory own-checks-1g2lp || failed=1; \
+	echo "own checks, release 1.4 derivative"; \
+	$(MAKE) --no-print-directory own-checks-w8 || failed=1; \
 	exit $$failed
 
 # README PICTURE

@@ -1,15 +1,15 @@
 # EIGHT-WAY BENCH
-# The second base's bench at eight ways, on a copy of its RTL in which ct_slice takes WAYS = 8 by
-# default. Each run starts in the copy's source folder, which holds the vectors, and passes only when
-# its last line is BENCH PASS and no line reports BENCH FAIL.
+# The bench at eight ways on the release 1.4 derivative's own RTL, outside the sign-off command. Each
+# run starts in the derivative's source folder, which holds the vectors, and passes only when its last
+# line is BENCH PASS and no line reports BENCH FAIL.
 BENCH_W8_DIR ?= build/bench_w8
 BENCH_W8_WAYS = 8
 BENCH_W8_PERIOD_NS ?= 0.833
 BENCH_W8_JOBS ?= 4
 BENCH_W8_TIMEOUT ?= 120
 
-# RTL copy, sources and runs
-# The copy stops the target unless exactly one WAYS default of 10 is found in the top module.
+# Sources and runs
+# The target stops unless the top module has exactly one WAYS default, of 8.
 define BENCH_W8_SOURCES_PY
 import json, os, re, sys
 from pathlib import Path
@@ -24,9 +24,9 @@ for name in design["files"]:
     source = Path(name)
     text = source.read_text()
     if source.stem == design["top"]:
-        text, found = re.subn(r"\bparameter int WAYS = 10\b", f"parameter int WAYS = {ways}", text)
-        if found != 1:
-            sys.exit(f"{name}: {found} WAYS defaults of 10, expected one")
+        found = re.findall(r"\bparameter int WAYS = (\d+)\b", text)
+        if found != [ways]:
+            sys.exit(f"{name}: WAYS defaults {found}, expected one of {ways}")
     copy = rtl / source.name
     if copy.exists():
         sys.exit(f"{design_file}: two RTL files named {source.name}")
@@ -46,11 +46,11 @@ export BENCH_W8_SOURCES_PY
 
 .PHONY: bench-w8
 
-bench-w8: lp-source
+bench-w8: w8-source
 	@dir=$(abspath $(BENCH_W8_DIR)); \
 	rm -rf $$dir; \
 	mkdir -p $$dir; \
-	$(PYTHON) -c "$$BENCH_W8_SOURCES_PY" $(LP_DESIGN) $$dir $(BENCH_W8_WAYS) || exit 1; \
+	$(PYTHON) -c "$$BENCH_W8_SOURCES_PY" $(W8_DESIGN) $$dir $(BENCH_W8_WAYS) || exit 1; \
 	start=$$(date +%s.%N); \
 	verilator --binary --timing -Wno-fatal -DBENCH_WAYS=$(BENCH_W8_WAYS) -Mdir $$dir/obj -o Vbench \
 	  -j $(BENCH_W8_JOBS) -f $$dir/sources.f > $$dir/build.log 2>&1 \
