@@ -77,3 +77,13 @@ lp-spare-picture: lp-gds
 	$(PICTURE_PYTHON) scripts/layout_plan_picture.py --def $(LP_BUILD)/layout/ct_slice.def --spares --macro-gates \
 	    --out $(LP_BUILD)/layout/ct_slice_spares.png \
 	    --lef "$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)"
+
+# MACRO PATHS
+# The worst setup and hold on both sides of each kind of macro, from the final layout's parasitics, from
+# which the macro clock lead is derived.
+$(LAYOUT_DIR)/macro_paths.txt: $(LAYOUT_DIR)/ct_slice.gds flow/report_macro_paths.tcl
+	$(REPORT_ENV) DB_FILE=$(PNR_RESULTS)/6_final.odb SPEF_SLOW=$(PNR_RESULTS)/6_final.spef \
+	    SPEF_FAST=$(PNR_RESULTS)/6_final.spef $(PNR_EXE) -exit flow/report_macro_paths.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+	sed -n '/^macro paths /,$$p' $@.log > $@
+	cat $@

@@ -72,3 +72,9 @@ w8-spare-picture: w8-gds
 	$(PICTURE_PYTHON) scripts/layout_plan_picture.py --def $(W8_BUILD)/layout/ct_slice.def --spares --macro-gates \
 	    --out $(W8_BUILD)/layout/ct_slice_spares.png \
 	    --lef "$(call flow_var,TECH_LEF) $(call flow_var,SC_LEF) $(call flow_var,ADDITIONAL_LEFS)"
+
+
+# MACRO PATHS
+.PHONY: w8-macro-paths
+w8-macro-paths: w8-gds
+	$(W8_MAKE) $(W8_BUILD)/layout/macro_paths.txt
