@@ -320,3 +320,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,844 frozen, 4,870 ECO, 5,008 grade, 5,426 base and metal, 5,481 second base (spares included)
      - 30,321 frozen, 30,611 ECO, 32,068 grade, 36,909 base and metal, 37,869 second base
      - ``r18_bench_way_count.rst``
+   * - r19
+     - 68aa30d to 3c062f0
+     - 8-way derivative, passes a to c: a on the plan's outline stops in detailed routing at the quota file's pins; b routes clean; c on the outline computed from b, to GDS and the sign-off command: SIGNOFF PASS
+     - +3.1 a (flow, placed), +17.7 b (flow, final), +11.9 c
+     - 0
+     - +13.3 b (flow, final), +13.6 c
+     - no gcell edge short of tracks in a, b or c
+     - 319 router violations a, 0 b, 0 c
+     - 4,752 c (spares included)
+     - 32,288 c
+     - ``r19_derivative_first_pass.rst``
