@@ -586,3 +586,145 @@ at about 161 mW, with the gates and their buffers adding well under 1 mW. The go
 beside the macros (registers, gates, clock tree and leakage) is about 11 mW of the total, and the fixed
 macro power for IR drop is 119.4 mW, so no further recovery by register gating, Vt or leakage can move
 the figure by more than a few milliwatts.
+
+Eight-way derivative
+--------------------
+
+Release 1.4 carries the second base at ``WAYS`` = 8 for a smaller DPU of the same family: 2,048
+entries in 18 macros, with the second base's function, clocks, ports, pin order, macro clock gates and
+spare plan. The interface note (8-way derivative) lists what differs at the ports.
+
+Sources
+~~~~~~~
+
+The sources are the second base's copy with one more patch, ``w8/ct_slice_w8.rtl.patch``, which sets
+the top's ``WAYS`` default to 8, since a sign-off bench cannot override a parameter. ``make w8-source``
+builds them in ``build/w8/src``. The bench and vectors are the second base's; the bench is built with
+``BENCH_WAYS=8`` and plays the 8-way vector files, which the model writes with the ECO policy and the
+tenant guard.
+
+Size
+~~~~
+
+Synthesis gives 23,111 cells against the 22,700 that the plan scaled from the second base's 25,879
+(run r19). Each way's registers and gates go with the way, the queues, quota unit, registers, hash,
+request and APB sides are unchanged, and the bucket state holds 24 status bits a bucket instead of 30.
+The whole scales by 0.893, where the plan took the 0.878 of release 1.0's first synthesis, whose fixed
+units were smaller.
+
+Outline
+~~~~~~~
+
+The macros take 17,486 um2. The first clean routed pass, on the plan's 250.72 x 167.13 um, held 22,509
+um2 of cells, taps, spares and macros (fill and decap aside), 53.7% (r19). At 54% that needs 41,763 um2.
+On the row grid, with an even number of rows so that 1.5 times the height is a whole number of sites,
+the derivative's outline is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - core
+     - 250.29 x 166.86
+     - 41,763
+   * - die (2.16 um margin each side)
+     - 254.61 x 171.18
+     - 43,584
+
+The first full pass on it routed at 54.0% (r19). The outline is fixed from there on.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the 10-way part's with four way pairs. The macro field is 214.3 um wide and 128 um
+tall at the north edge, so the band along the south edge is 38.8 um tall against 55 um at 10 ways. The
+placer fills the lower ends of the pin channels of ways 2 and 3 and of ways 4 and 5, the channel of the
+CLOCK column below the status macro, and the band (run r19, layout picture). Global routing left no
+gcell edge short of tracks, with the crowded edges in those channels, as at 10 ways, so the arrangement
+stays.
+
+The quota file's west pins are 24 nm squares beside its M4 supply bars. Where an M5 track runs over
+them, the router reaches them by a via whose M4 end touches the bars: at 8 ways the site grid put the
+CLOCK column's west edge on a track, and detailed routing left 319 violations there (r19, pass a). The
+macro placement therefore moves the column east by whole sites until its west edge lies midway between
+M5 tracks, which at 8 ways is four sites. At 10 ways the edge already lies there.
+
+Pins
+~~~~
+
+The south-edge pins keep their order and edge and are spread by the same rule, from 2 um inside each
+core corner, about 0.633 um apart on the shorter edge. The 102 west pins close up from ten to seven M4
+tracks (0.336 um, ``WEST_PIN_PITCH_UM``), so the highest lies at 38.08 um, 2.92 um below way 0's 256x64
+(r19). The floorplan check fails a layout whose west pins reach a macro's lower edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare plan is the second base's. The spare script counts the ways from the key macros, as the macro
+placement does, and stops when their numbers do not run from 0 without a gap or a register belongs to
+a way with no macro. At 8 ways it places 16 clusters at the ways' match and owner registers and 10 at
+the other register groups, and fills in the rest to 57 clusters, which are 2.54% of the other placed
+logic cells. The farthest logic cell, a clock buffer placed after the clusters, lies 26.2 um from one
+(r19).
+
+Clock lead of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead is derived again from the paths on both sides of the macros after routing (``make
+w8-macro-paths``, flow parasitics, r19), with the 19 gates scheduled for L = 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - quota file read
+     - +58.5
+     - +137.1
+   * - status read
+     - +503.2
+     - +160.3
+   * - 256x64 read
+     - +10.0
+     - +134.9
+   * - 256x128 read
+     - +107.0
+     - +148.8
+   * - writes into the quota file
+     - +63.3
+     - +31.8
+   * - writes into the status macro
+     - +173.1
+     - +32.7
+   * - writes into the 256x64
+     - +113.9
+     - +31.4
+   * - writes into the 256x128
+     - +212.8
+     - +29.3
+
+The quota file reaches a lead of 62 to 64 ps and its reads and writes lie within 5 ps of each other, so
+it balances at the lead it has. The 256x64 reads bind, with writes into the same macros at +113.9 ps,
+but their pins reach only 17 to 49 ps of lead, because the gate's clock input takes the nearest tree net
+within 80 um. A larger target would not move them, and the macro inputs' hold of 29 to 33 ps above the
+macros' 50 ps would pay for it. We keep L = 50 ps, and more lead on the 256x64 pins is the first means of
+closure should the read path need it.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the second base's. The grade's pad rows are placed for the 10-way height, and at 8 ways no
+VDD row reaches the north edge with their phase, where the key macros and the quota file lie. The rows
+are therefore laid out again from the north edge, with a VDD row centred on it and the VSS rows half a
+pitch away, at the grade's 34.56 um pitch per rail (``flow/feed_points.py --north-rail VDD``,
+``flow/ct_slice_w8.feeds.toml``). With the requirements' macro power scaled to 1.2 GHz the drop is 1.18%
+on VDD, at the quota file, and 1.04% on VSS (r19).
+
+Power budget
+~~~~~~~~~~~~
+
+The workload draws 130.6 mW at TT (r19): 121.0 mW in the macro class, of which 96.6 mW is the fixed
+macro power for IR, and about 10 mW in the clock tree, registers and logic. The goal is 140 mW.
