@@ -26,6 +26,10 @@ codes). The release 1.2 versions are fed at the grade's points (``flow/ct_slice_
 base. It behaves as the release 1.2 metal version at every port, tenant guard and response code 11
 included, and draws less power, since each macro's clock is gated by its own enable. It is fed at the
 grade's points as well.
+``make w8-handoff`` builds the set of release 1.4, the 8-way derivative, under ``build/handoff/w8/``,
+with the same file names and the same pin-order file. Its outline is its own (die 254.61 x 171.18 um),
+its pins keep the second base's edges and order, and it behaves as the second base at every port with
+2,048 entries instead of 2,560 (interface note, 8-way derivative). It is fed at points of its own.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +161,11 @@ feed points of the grade's IR check (``flow/ct_slice_1g2.feeds.toml``) are those
 grade drops 2.07% on VDD and 2.17% on VSS (run r09). Without the straddling VDD row it drops 3.12%.
 The second base of release 1.3 draws 160.7 mW on the workload against the grade's 208.3 mW, and drops
 1.05% on VDD and 1.27% on VSS at the same points (run r17).
+
+The 8-way derivative is 16.0 um lower than the 10-way parts, so with the grade's phase no VDD row would
+reach its north edge, where the key macros and the quota file lie. Its pad rows keep the 34.56 um pitch
+per rail with a VDD row centred on the north ends of the M9 straps (169.03 um above the die's lower
+edge, at the north core edge) and the VSS rows half a pitch away, and the rows that straddle the north and south edges
+land on the block's M9 straps where they overlap them. The pads stand on every second M9 strap of each
+rail, as for the grade. ``flow/ct_slice_w8.feeds.toml`` holds the points, and with them the derivative
+drops 1.18% on VDD and 1.04% on VSS on the workload's 130.6 mW (run r19).
