@@ -433,3 +433,53 @@ file, scan shift or enable hold. Each row gives the answer in this project and t
        ``quota_count`` and ``quota_limit`` differ after an operation that did not read the quota file,
        and are proved equal only after an enabled read; the select unit uses them only for an INSERT,
        which reads it, an argument made by reading (verification notes, Second base).
+
+Eight-way derivative review
+---------------------------
+
+One reader, with the requirements, the whole plan, the flow scripts, the run records and the kit's macro
+LEF views, worked the derivative through ordinary operation, limits and mode changes and the budgets,
+and recomputed the macro area, cells, core, die, band, macro field, south pin pitch, macro clock gates
+and power. Each row gives the answer in this project and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 10 54
+
+   * - #
+     - Finding
+     - Severity
+     - Answer, and the run or test
+   * - W-1
+     - The spare script builds its register groups for ways 0 to 9 and stops placement at 8 ways, where
+       the group of way 8 matches no register.
+     - serious
+     - ``flow/spare_cells.tcl`` counts the ways from the key macros, as the macro placement does, and
+       stops on key macros whose numbers do not run from 0 without a gap, or on a register of a way with
+       no macro (seen with way 3's 256x128 removed). At 8 ways it places 57 clusters, 16 of them at the
+       ways' match and owner registers, 2.54% of the other placed logic cells, every logic cell within
+       26.2 um of one. The release 1.2 base and metal version and the second base, built again with it,
+       keep their final DEFs byte for byte. CI places the derivative (r19).
+   * - W-2
+     - Nothing locked holds the derivative's outline once it is set.
+     - moderate
+     - The outline is computed from the first clean routed pass at 54% (core 250.29 x 166.86 um, die
+       254.61 x 171.18 um, 43,584 um2) and fixed from then on. Until its band joins the locked limits the
+       sign-off command holds the die to at most 45,000 um2 and the floorplan check holds the 54%; the
+       configuration's frozen check holds the pin order to the second base's final DEF, with 0 changes
+       (r19).
+   * - W-3
+     - The planned cell count was not twice the estimate.
+     - low
+     - The locked ``cells`` is 45,400, twice 22,700. Synthesis gives 23,111, and the size check passes
+       with 23,102 cells, buffers and ties aside (r19).
+   * - W-4
+     - At the 10-way pin pitch the upper west pins sit beside way 0's 256x64, not the band.
+     - low
+     - The west pins close up to 0.336 um and reach 38.08 um, 2.92 um below the 256x64. The floorplan
+       check fails a layout whose west pins reach the lowest macro edge (seen on a copy with the pins at
+       0.48 um); it passes on the derivative's placed and routed layouts (r19).
+
+Also noted, not a fault that could be shown: with the grade's phase no VDD pad row reaches the 8-way
+north edge. The rows are laid out again from the north edge, and the first IR run reads 1.18% on VDD at
+the quota file, at the top of the north field (r19).
