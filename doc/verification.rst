@@ -620,13 +620,14 @@ every layout is the one it replaced.
 Bench at 8 ways
 ~~~~~~~~~~~~~~~
 
-``make bench-w8`` copies the second base's RTL with the top's ``WAYS`` default set to 8, builds the
-bench with ``BENCH_WAYS`` = 8 and runs its twelve runs at 833 ps from the second base's source folder.
-The derivative's own RTL patch comes with its release, so this copy stands in for it. All twelve runs
-pass, with 2000 cycles per 1000 operations, a hit latency of 6 cycles and a fairness deviation of 3
-points. Before the change two runs failed at 8 ways: ``vectors`` had no 8-way files, and
-``eco_at_limit`` overflowed bucket 11 with a ten-entry layout. The target stops if it does not find
-exactly one default of 10 to change, as it did on a copy whose top already had 8.
+``make bench-w8`` builds the bench with ``BENCH_WAYS`` = 8 on the 8-way derivative's own RTL (the
+second base's copy with its ``WAYS`` patch) and runs its twelve runs at 833 ps from the derivative's
+source folder, outside the sign-off command. Before the derivative had its patch, the target ran on a
+copy of the second base's RTL with the default edited to 8 (run r18). All twelve runs pass, with 2000
+cycles per 1000 operations, a hit latency of 6 cycles and a fairness deviation of 3 points. Before the
+bench took the way count, two runs failed at 8 ways: ``vectors`` had no 8-way files, and
+``eco_at_limit`` overflowed bucket 11 with a ten-entry layout. The target stops unless the top has
+exactly one ``WAYS`` default, of 8.
 
 At 10 ways the bench logs of all five versions from CI on 38bef1f were compared with those of run
 r17. The eleven runs other than ``quota`` differ only in their file paths and in the line number of
@@ -706,3 +707,32 @@ command sets it aside by its own rule in the draws since r17.
 With this bench, run r18 gave every version 12 of 12 bench runs and 24 of 24 gate simulation runs,
 with coverage and the mutant results of r17 (the frozen version's survivor was set aside in that
 run's draw, so it caught 30 of 30).
+
+Eight-way derivative
+--------------------
+
+The derivative is judged by the same bench, vectors and model as the second base, with the bench built
+at ``BENCH_WAYS`` = 8 by the design's bench defines, so it is held to the same twelve runs as 10 ways.
+Its sign-off run on the first full pass (run r19) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs; 2000 cycles per 1000 operations, hit latency 6 cycles, fairness deviation 3 points
+   * - coverage of the 8-way RTL
+     - 99.1% of lines, 98.6% of branches
+   * - mutants of the 8-way RTL
+     - 30 of 30, and 20 of 20 in control
+   * - gate simulation on the synthesized and final netlists
+     - 24 of 24
+   * - equivalence and RTL checks of the final netlist
+     - passed
+   * - scan shift through every chain, reset from an unknown state (RTL and final netlist)
+     - passed; 5,216 flops in eight chains
+
+The list of lines and branches that no run reaches is the second base's of run r18, line for line. At
+8 ways the bench's fairness buckets keep two protected ways each, and the bound passes at a deviation
+of 3 points.
