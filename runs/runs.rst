@@ -331,3 +331,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,752 c (spares included)
      - 32,288 c
      - ``r19_derivative_first_pass.rst``
+   * - r20
+     - b5c935b
+     - seven versions from a clean checkout: SIGNOFF PASS on all seven, final DEFs as r18 and r19
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal, +33.6 second base, +11.9 derivative
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal, +8.8 second base, +13.6 derivative
+     - -
+     - 0
+     - as r18 and r19
+     - as r18 and r19
+     - ``r20_seven_versions.rst``
