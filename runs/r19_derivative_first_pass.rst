@@ -46,14 +46,11 @@ Pass a: the quota file's pins
 -----------------------------
 
 On the plan's outline (core 250.72 x 167.13 um), placement reached 52.4% with setup +3.1 ps (flow
-estimate), and global routing left no edge short of tracks (798 tracks over the adjusted capacity on
-793 edges, as at 10 ways). Detailed routing did not close:
-
-::
-
-    Violations left: 184 Metal Spacing on M4, 78 Short on M4, 51 Lef58EolKeepOut on M4, 3 DeadEnd, ...
-    [WARNING DRT-9910] 319 violations are left after 5 rounds; this layout does not close.
-    [ERROR RCX-0577] 47 faults of the layout; no parasitics are kept.
+estimate), and global routing left no edge short of tracks (605 tracks over the adjusted capacity on
+602 edges after repair, as at 10 ways). Detailed routing did not close. After its last round 319
+violations were left (184 metal spacing, 78 shorts and 51 end-of-line keep-outs on M4, the rest on M5
+and dead ends), and extraction then refused the layout, so the pass stopped before GDS. The router's
+lines are in ``tools/logs/w8_first_pass.txt``.
 
 Every marker lay on the quota file's west edge, at x = 127.49 to 127.51 um over its whole height, each
 between a signal net and VDD or VSS on M4. The file's pins are 24 nm squares at its edge with its M4
