@@ -153,9 +153,9 @@ modules equal to the ECO version's, the second base's three modules that hold a 
 metal version's under the kit's read rule, and runs the bench under that read rule. It also runs the
 bench at 8 ways on the derivative's RTL outside the sign-off command (`make bench-w8`), the proofs of
 the over-quota clear and the bench on copies with planted clear faults. It ends with a line per check
-and the total time: 31 checks in 10 minutes 2 seconds on 15 cores from a clean clone of 53469ca with an
-empty HOME, beside the full sign-off run r20 (26 checks in 7 minutes 28 seconds from c061319 before the
-derivative).
+and the total time: 31 checks in 8 minutes 30 seconds on 15 cores from a clean clone of 9691c04 with an
+empty HOME, and in 10 minutes 2 seconds from 53469ca beside the full sign-off run r20 (26 checks in 7
+minutes 28 seconds from c061319 before the derivative).
 
     make signoff
 
