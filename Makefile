@@ -87,13 +87,13 @@ final-floorplan-check:
 	    $(FLOORPLAN_ARGS)
 
 # CONTINUOUS INTEGRATION
-# The sources of every version are made first, alone. The function groups, each version's placed flow
+# The sources of every version are made first, alone, so that no two lanes build the same sources at once. The function groups, each version's placed flow
 # with its checks, and the proofs then run side by side in lanes of their own; each lane keeps its order.
 ci:
 	$(PYTHON) scripts/run_checks.py --lanes \
 	  "first.model=make model-test" \
 	  "first.lock=make lock" \
-	  "first.sources=make eco-source grade-source metal-source lp-source" \
+	  "first.sources=make eco-source grade-source metal-source lp-source w8-source" \
 	  "release10.function=make check-design" \
 	  "release10.function_eco=make check-design-eco" \
 	  "functions.function_1g2=make check-design-1g2" \
