@@ -93,13 +93,11 @@ max = 2000
 figure = "bench_hit_latency_cycles"  # FIGURE hit_latency_cycles: worst lookup hit without contention
 max = 7
 
-# OUTLINE OF THE 8-WAY DERIVATIVE
-# 18 macros of 17,486 um2 and about 5,150 um2 of cells at 54% over 1.5:1 come to a die of about
-# 43,700 um2. The outline itself is fixed at the derivative's first routed pass, and its die area then
-# replaces this bound with a band of a few um2.
+# OUTLINE OF THE 8-WAY DERIVATIVE, FIXED AT ITS FIRST ROUTED PASS
 [[goal]]
-figure = "die_area_um2"
-max = 45000
+figure = "die_area_um2"              # 254.61 x 171.18 um: core 250.29 x 166.86 at 54%, 1.5:1, 2.16 um margin
+min = 43582
+max = 43586
 
 # POWER OF THE 8-WAY DERIVATIVE
 # The workload's power at 833 ps, with the macro power for IR above included (96.6 mW for 18 macros).
