@@ -133,8 +133,13 @@ define write_handoff
 	    VIEW_FILE=$(1)/ct_slice_fast.lib VIEW_LIB_FILES="$(call flow_var,FAST_LIB_FILES)" \
 	    $(PNR_EXE) -exit flow/write_views.tcl
 	rm $(1)/views.sdc
+	$(PYTHON) scripts/check_handoff.py $(1) $(HANDOFF_VIEWS)
 	cd $(1) && sha256sum $$(ls | grep -v manifest.txt) > manifest.txt
 endef
+
+# Every view of a set, each checked present and non-empty before the manifest is written
+HANDOFF_VIEWS = ct_slice.gds ct_slice.def ct_slice.v ct_slice.spef ct_slice.lef ct_slice_slow.lib ct_slice_fast.lib \
+    ct_slice.pins $(notdir $(FUNC_SDC)) $(notdir $(SHIFT_SDC))
 
 HANDOFF_DIR ?= $(BUILD)/handoff/frozen
 
