@@ -116,12 +116,32 @@ while {[llength $pending]} {
 # A macro is scheduled by moving its gate's clock input, never its clock pin. The gate's clock moves,
 # through a buffer of its own placed on the chosen net where that net comes nearest to the gate, to the
 # net of the ungated tree whose arrival at the macro pin comes nearest to the register mean less
-# MACRO_CLOCK_LEAD_PS, or stays on its leaf where none comes nearer. A first pick counts 20 ps through
-# the feed buffer, 0.25 ps/um of wire and the present delay from gate to pin; the four best are timed.
+# MACRO_CLOCK_LEAD_PS, or stays on its leaf where none comes nearer. A first pick counts
+# MACRO_FEED_DELAY_PS through each feed buffer, 0.25 ps/um of wire and the present delay from gate to
+# pin, within MACRO_FEED_REACH_UM of the gate; the MACRO_FEED_TIMED best are timed. With
+# MACRO_FEED_STAGES = 2 a feed may also pass a second buffer beside the gate, which lands between the
+# arrivals that one buffer gives from two levels of the tree.
+foreach {setting default} {MACRO_FEED_DELAY_PS 20 MACRO_FEED_REACH_UM 80 MACRO_FEED_TIMED 4 MACRO_FEED_STAGES 1} {
+    if {![info exists ::env($setting)]} { set ::env($setting) $default }
+}
 set macro_target [expr {$register_mean - $::env(MACRO_CLOCK_LEAD_PS)}]
-set macro_reach [expr {80.0 * $::dbu}]
+set macro_reach [expr {$::env(MACRO_FEED_REACH_UM) * $::dbu}]
 set feed_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# Connects a gate's clock input through one feed buffer, or through the second one beside the gate.
+proc connect_feed {clock_input output near_buffer near_net stages} {
+    $clock_input disconnect
+    if {$near_buffer ne ""} { [$near_buffer findITerm A] disconnect }
+    if {$stages == 2} {
+        [$near_buffer findITerm A] connect $output
+        $clock_input connect $near_net
+    } else {
+        $clock_input connect $output
+    }
+}
+
 set index 0
+set two_stage 0
 foreach entry $macro_pins {
     lassign $entry iterm gate
     set clock_input [$gate findITerm CLK]
@@ -143,8 +163,10 @@ foreach entry $macro_pins {
             }
         }
         if {$nearest > $macro_reach} continue
-        set estimate [expr {$arrival + 20 + 0.25 * $nearest / $::dbu + $gate_to_pin}]
-        lappend candidates [list $net [expr {abs($estimate - $macro_target)}] $spot]
+        for {set stages 1} {$stages <= $::env(MACRO_FEED_STAGES)} {incr stages} {
+            set estimate [expr {$arrival + $stages * $::env(MACRO_FEED_DELAY_PS) + 0.25 * $nearest / $::dbu + $gate_to_pin}]
+            lappend candidates [list $net [expr {abs($estimate - $macro_target)}] $spot $stages]
+        }
     }
     if {![llength $candidates]} continue
 
@@ -155,13 +177,25 @@ foreach entry $macro_pins {
     $clock_input disconnect
     $clock_input connect $output
     $buffer setPlacementStatus PLACED
+    set near_buffer ""
+    set near_net ""
+    if {$::env(MACRO_FEED_STAGES) >= 2} {
+        set near_buffer [odb::dbInst_create $block $feed_buffer_master "macro_feed_near_buffer_$index"]
+        set near_net [odb::dbNet_create $block "macro_feed_near_$index"]
+        $near_net setSigType CLOCK
+        [$near_buffer findITerm Y] connect $near_net
+        lassign [$gate getLocation] gate_x gate_y
+        $near_buffer setLocation [expr {$gate_x - [[$near_buffer getMaster] getWidth]}] $gate_y
+        $near_buffer setPlacementStatus PLACED
+    }
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
-        lassign $candidate net estimate spot
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$::env(MACRO_FEED_TIMED) - 1}]] {
+        lassign $candidate net estimate spot stages
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $net
         $buffer setLocation {*}$spot
+        if {$near_buffer ne ""} { connect_feed $clock_input $output $near_buffer $near_net $stages }
         estimate_parasitics -placement
         set error [expr {abs([rising_arrival [iterm_name $iterm]] - $macro_target)}]
         if {$error < $best_error} {
@@ -169,11 +203,19 @@ foreach entry $macro_pins {
             set best $candidate
         }
     }
+    set keep_near 0
     if {$best_error < $leaf_error} {
-        lassign $best net estimate spot
+        lassign $best net estimate spot stages
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $net
         $buffer setLocation {*}$spot
+        if {$near_buffer ne ""} {
+            connect_feed $clock_input $output $near_buffer $near_net $stages
+            if {$stages == 2} {
+                set keep_near 1
+                incr two_stage
+            }
+        }
         incr index
     } else {
         $clock_input disconnect
@@ -183,10 +225,17 @@ foreach entry $macro_pins {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $output
     }
+    if {$near_buffer ne "" && !$keep_near} {
+        [$near_buffer findITerm A] disconnect
+        [$near_buffer findITerm Y] disconnect
+        odb::dbInst_destroy $near_buffer
+        odb::dbNet_destroy $near_net
+    }
 }
 estimate_parasitics -placement
 puts [format "macro clock: register mean %.1f ps, lead %s ps, %d gates on feed buffers of their own" \
     $register_mean $::env(MACRO_CLOCK_LEAD_PS) $index]
+if {$::env(MACRO_FEED_STAGES) >= 2} { puts "macro clock: $two_stage feeds pass a second buffer beside the gate" }
 source [file join [file dirname [info script]] report_macro_clocks.tcl]
 
 # SCAN ORDER BY CLOCK LEAF
