@@ -39,7 +39,17 @@ set report_mean [expr {$report_sum / $report_count}]
 
 # MACRO CLOCK PINS
 # Arrival, slew and the gate's enable slack at the slow corner. The walk from each pin back to its
-# gate may pass buffers only, and the gate's enable must be the pin's own.
+# gate may pass buffers only, and the gate's enable must be the pin's own: both nets lead back, through
+# buffers alone, to the same net, since a repair may buffer one branch of the enable for hold.
+proc enable_source {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} { return $net }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
 puts [format "%-44s %-54s %-36s %8s %7s %7s %8s" "macro clock pin" "gate" "pin driver" "arrival" "lead" "slew" "enable"]
 set report_pins 0
 set worst_enable 1e9
@@ -62,7 +72,7 @@ foreach inst [$report_block getInsts] {
             error "macro clock pin $pin_name is not driven through a clock gate"
         }
         set gate [$driver getInst]
-        if {[[$gate findITerm ENA] getNet] ne [[$inst findITerm $enable_pin] getNet]} {
+        if {[enable_source [[$gate findITerm ENA] getNet]] ne [enable_source [[$inst findITerm $enable_pin] getNet]]} {
             error "the gate [$gate getName] of $pin_name is not enabled by the pin's own $enable_pin"
         }
         set arrival [macro_clock_arrival $pin_name]
