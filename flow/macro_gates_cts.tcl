@@ -21,6 +21,66 @@ proc iterm_xy {iterm} {
     return [list $x $y]
 }
 
+# CLOCK BUFFERS NEAR THE SPARES
+# The spare clusters are placed before the tree, so a tree buffer can land beyond their reach. With
+# SPARE_CLOCK_REACH_UM set, each tree buffer farther than that from every cluster centre (the mean of
+# its cells, as the spare report takes it) moves straight towards the nearest centre until it is that
+# far; detailed placement makes it legal with the rest after the repair.
+if {[info exists ::env(SPARE_CLOCK_REACH_UM)]} {
+    set cluster_sums [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        set x [expr {$x + [$master getWidth] / 2.0}]
+        set y [expr {$y + [$master getHeight] / 2.0}]
+        if {[dict exists $cluster_sums $cluster]} {
+            lassign [dict get $cluster_sums $cluster] sx sy n
+            dict set cluster_sums $cluster [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$n + 1}]]
+        } else {
+            dict set cluster_sums $cluster [list $x $y 1]
+        }
+    }
+    if {[dict size $cluster_sums] == 0} { error "clock buffers: no spare cluster to measure from" }
+    set cluster_centres {}
+    dict for {cluster sums} $cluster_sums {
+        lassign $sums sx sy n
+        lappend cluster_centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+    }
+    set clock_reach [expr {$::env(SPARE_CLOCK_REACH_UM) * $::dbu}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match BUF* [$master getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+        lassign [$inst getLocation] x y
+        set cx [expr {$x + [$master getWidth] / 2.0}]
+        set cy [expr {$y + [$master getHeight] / 2.0}]
+        set best 1e18
+        foreach centre $cluster_centres {
+            lassign $centre px py
+            set distance [expr {hypot($cx - $px, $cy - $py)}]
+            if {$distance < $best} {
+                set best $distance
+                set target $centre
+            }
+        }
+        if {$best <= $clock_reach} continue
+        lassign $target px py
+        set scale [expr {1.0 - $clock_reach / $best}]
+        set new_x [expr {round($x + ($px - $cx) * $scale)}]
+        set new_y [expr {round($y + ($py - $cy) * $scale)}]
+        puts [format "clock buffers: %s %.1f um from the nearest spare cluster, moved %.1f um towards it" \
+            [$inst getName] [expr {$best / $::dbu}] [expr {hypot($new_x - $x, $new_y - $y) / $::dbu}]]
+        $inst setLocation $new_x $new_y
+        incr moved
+    }
+    if {$moved} { detailed_placement }
+    estimate_parasitics -placement
+    puts "clock buffers: $moved moved within $::env(SPARE_CLOCK_REACH_UM) um of a spare cluster"
+}
+
 # REGISTER MEAN ARRIVAL
 set register_sum 0.0
 set register_count 0
