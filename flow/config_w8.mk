@@ -11,6 +11,12 @@ CORE_SIZE = 250.29 166.86
 # The west pins close up to seven M4 tracks, so that all of them face the band below way 0.
 export WEST_PIN_PITCH_UM = 0.336
 
+# SPARES
+# The tree's buffers come after the spare clusters. In the closure run (r21) a leaf buffer came 28.3 um
+# from the nearest cluster with bins served at 26 um, and the root buffer 29.9 um with bins at 25 um.
+# Each tree buffer farther than 24 um from every cluster now moves towards the nearest one.
+export SPARE_CLOCK_REACH_UM = 24
+
 # CLOSURE
 # After routing, the hold repair at global route padded the 256x64 read paths, which end at the age-key
 # registers that the epoch registers also reach by a short path: 39.5 ps of hold buffers lay on the worst
