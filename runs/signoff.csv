@@ -98,16 +98,16 @@ ct_slice_1g2s-metal,wire_length_um,528402
 ct_slice_w8,bench_cycles_per_kop,2000
 ct_slice_w8,bench_fairness_deviation_pct,3
 ct_slice_w8,bench_hit_latency_cycles,6
-ct_slice_w8,cell_area_um2,4752.37
+ct_slice_w8,cell_area_um2,4686.55
 ct_slice_w8,core_area_um2,41763.4
 ct_slice_w8,die_area_um2,43584.1
 ct_slice_w8,excepted_endpoints,352
 ct_slice_w8,exceptions,20
-ct_slice_w8,hold_slack_ns,0.013583
+ct_slice_w8,hold_slack_ns,0.014111
 ct_slice_w8,max_delays_ns,0.833
 ct_slice_w8,period_ns,0.833
-ct_slice_w8,power_mw,130.564
-ct_slice_w8,setup_slack_ns,0.011937
+ct_slice_w8,power_mw,130.515
+ct_slice_w8,setup_slack_ns,0.044191
 ct_slice_w8,synth_cells,23111
-ct_slice_w8,timed_endpoints,25718
-ct_slice_w8,wire_length_um,409827
+ct_slice_w8,timed_endpoints,25710
+ct_slice_w8,wire_length_um,413738
