@@ -342,3 +342,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - as r18 and r19
      - as r18 and r19
      - ``r20_seven_versions.rst``
+   * - r21
+     - 277e9d4, records c8d6914
+     - derivative closure: trials a to c on copies of the build, passes c to e in it (c and d failed the spare report, d also the macro clock report), pass e to GDS and the sign-off command with ``--record`` and ``--release``: SIGNOFF PASS
+     - +37.8 a, +17.4 b, +36.7 c, +27.1 d (flow, final); +43.1 c (sign-off, partial); +44.2 e
+     - 0
+     - +9.6 a, +11.7 b, +13.0 c, +14.2 d (flow, final); +10.4 c (sign-off, partial); +14.1 e
+     - no gcell edge short of tracks (e: 516 tracks over the adjusted capacity on 514 edges)
+     - 0 e
+     - 4,687 e (spares included)
+     - 31,824 e
+     - ``r21_derivative_closure.rst``
