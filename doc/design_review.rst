@@ -459,15 +459,17 @@ and power. Each row gives the answer in this project and the run that shows it.
        no macro (seen with way 3's 256x128 removed). At 8 ways it places 57 clusters, 16 of them at the
        ways' match and owner registers, 2.54% of the other placed logic cells, every logic cell within
        26.2 um of one. The release 1.2 base and metal version and the second base, built again with it,
-       keep their final DEFs byte for byte. CI places the derivative (r19).
+       keep their final DEFs byte for byte. CI places the derivative (r19). In the released layout
+       (r21) the clusters are 55 with 770 spares, 2.48%; the tree step moves any tree buffer that lies
+       more than 24 um from every cluster towards the nearest one, and every logic cell is within
+       26.4 um of one.
    * - W-2
      - Nothing locked holds the derivative's outline once it is set.
      - moderate
      - The outline is computed from the first clean routed pass at 54% (core 250.29 x 166.86 um, die
-       254.61 x 171.18 um, 43,584 um2) and fixed from then on. Until its band joins the locked limits the
-       sign-off command holds the die to at most 45,000 um2 and the floorplan check holds the 54%; the
-       configuration's frozen check holds the pin order to the second base's final DEF, with 0 changes
-       (r19).
+       254.61 x 171.18 um, 43,584 um2) and fixed from then on. The locked limits now hold the die area to
+       a band of 43,582 to 43,586 um2, which the sign-off command checks; the configuration's frozen
+       check holds the pin order to the second base's final DEF, with 0 changes (r19, r21).
    * - W-3
      - The planned cell count was not twice the estimate.
      - low

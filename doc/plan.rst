@@ -667,51 +667,85 @@ placement does, and stops when their numbers do not run from 0 without a gap or 
 a way with no macro. At 8 ways it places 16 clusters at the ways' match and owner registers and 10 at
 the other register groups, and fills in the rest to 57 clusters, which are 2.54% of the other placed
 logic cells. The farthest logic cell, a clock buffer placed after the clusters, lies 26.2 um from one
-(r19).
+(r19). The closure pass's placement differs (r21): its clusters are 55 with 770 spares, 2.48% of the
+other placed logic cells, and the tree put a leaf buffer 28.3 um and, with bins served at 25 um, the
+root buffer 29.9 um from the nearest cluster. The tree step therefore moves each tree buffer that lies
+more than 24 um from every cluster straight towards the nearest one (``SPARE_CLOCK_REACH_UM``); four
+moved, by 0.4 to 4.3 um, and the farthest logic cell, a repair's inverter, lies 26.4 um from a cluster.
 
 Clock lead of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lead is derived again from the paths on both sides of the macros after routing (``make
-w8-macro-paths``, flow parasitics, r19), with the 19 gates scheduled for L = 50 ps.
+w8-macro-paths``, flow parasitics), with the 19 gates scheduled for L = 50 ps: first on the layout of
+the first full pass (r19), then on that of the closure pass (r21, pass e), which is the released one.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
-     - Setup at SS (ps)
-     - Hold at FF (ps)
+     - Setup at SS, r19 (ps)
+     - Hold at FF, r19 (ps)
+     - Setup at SS, r21 (ps)
+     - Hold at FF, r21 (ps)
    * - quota file read
      - +58.5
      - +137.1
+     - +84.2
+     - +138.5
    * - status read
      - +503.2
      - +160.3
+     - +485.8
+     - +162.9
    * - 256x64 read
      - +10.0
      - +134.9
+     - +71.7
+     - +140.1
    * - 256x128 read
      - +107.0
      - +148.8
+     - +125.2
+     - +153.8
    * - writes into the quota file
      - +63.3
      - +31.8
+     - +108.7
+     - +36.4
    * - writes into the status macro
      - +173.1
      - +32.7
+     - +233.3
+     - +29.8
    * - writes into the 256x64
      - +113.9
      - +31.4
+     - +107.0
+     - +42.7
    * - writes into the 256x128
      - +212.8
      - +29.3
+     - +202.5
+     - +27.8
 
-The quota file reaches a lead of 62 to 64 ps and its reads and writes lie within 5 ps of each other, so
-it balances at the lead it has. The 256x64 reads bind, with writes into the same macros at +113.9 ps,
-but their pins reach only 17 to 49 ps of lead, because the gate's clock input takes the nearest tree net
-within 80 um. A larger target would not move them, and the macro inputs' hold of 29 to 33 ps above the
-macros' 50 ps would pay for it. We keep L = 50 ps, and more lead on the 256x64 pins is the first means of
-closure should the read path need it.
+In r19 the 256x64 reads bound at +10.0 ps, with their pins 17 to 49 ps ahead. Reading the worst of them
+(run r21) showed two causes besides the lead. The hold repair after global routing had put 39.5 ps of
+buffers at the D pins of the age-key registers, which a short path from the epoch registers also
+reaches, so they delayed the read as much as the short path; the repairs kept no setup in hand. And
+the schedule's first pick counted 20 ps through a feed buffer where the layout showed about 40 ps and
+the wire, so the picks it timed landed late, with the next earlier tree level beyond its 80 um reach
+for ways 0 and 1. The derivative's settings (``flow/config_w8.mk``) now keep 25 ps of setup in hand in
+every repair, count 40 ps a feed buffer out to 100 um, time the eight best picks and allow a second
+buffer beside the gate, which lands between the arrivals that one buffer gives from two tree levels.
+
+With these the 256x64 pins reach 43 to 63 ps of lead and their reads keep +71.7 ps, the quota file
+reaches 63 ps and balances its reads against its writes within 25 ps, and the writes into the 256x64
+keep +107.0 ps, so more lead would cost the writes nothing they need but would not be asked for by any
+read. The 256x128 pins of ways 0 to 5 reach 23 to 57 ps, and those of ways 6 and 7, at the field's
+north-east corner, stay at -10 ps: no tree net that arrives before 177 ps lies within 100 um of their
+gates. Their reads keep +125.2 ps and no path asks for more. The macro inputs keep 27.8 to 42.7 ps of
+hold above the macros' 50 ps. L = 50 ps stands, and the closure pass's layout is the released one.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
