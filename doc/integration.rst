@@ -168,4 +168,79 @@ per rail with a VDD row centred on the north ends of the M9 straps (169.03 um ab
 edge, at the north core edge) and the VSS rows half a pitch away, and the rows that straddle the north and south edges
 land on the block's M9 straps where they overlap them. The pads stand on every second M9 strap of each
 rail, as for the grade. ``flow/ct_slice_w8.feeds.toml`` holds the points, and with them the derivative
-drops 1.18% on VDD and 1.04% on VSS on the workload's 130.6 mW (run r19).
+drops 1.18% on VDD and 1.04% on VSS on the workload's 130.6 mW (run r19), and 1.18% on the released
+layout's 130.5 mW (run r21).
+
+Hand-off note: 8-way derivative (release 1.4)
+---------------------------------------------
+
+``ct_slice_w8`` is the second base with 8 ways instead of 10: 2,048 entries in 18 macros. The figures
+are those of its release run (run r21, sources 277e9d4, records c8d6914), on the views that ``make
+w8-handoff`` writes under ``build/handoff/w8/``.
+
+At the ports it differs from the second base only in what 8 ways hold (interface note, 8-way
+derivative): the table has 2,048 entries, a bucket evicts among 8 ways, and the highest
+``QUOTA_COUNT`` is 2,048. Port names, widths, edges and pin order are the second base's, and the
+pin-order file is the same file. Clocks, resets, port budgets and response codes are as above for the
+1.2 GHz part.
+
+In the layout it differs as follows.
+
+- Outline: core 250.29 x 166.86 um, die 254.61 x 171.18 um (43,584 um2), with 2.16 um from die to
+  core on each side; the 10-way parts' die is 278.91 x 187.38 um. The locked limits hold the die to
+  43,582 to 43,586 um2.
+- Pins: the same 492 signal pins as the second base, in the same order. The 102 west-edge pins are
+  0.336 um apart, from the band up to 38.08 um above the core's lower edge; the south-edge pins are
+  spread about 0.633 um apart from 2 um inside each core corner.
+- Macros: eight way columns of a 256x64 (lower edge at 40.992 um) under a 256x128 (85.008 um), their
+  west edges at 20.196, 48.924, 69.714, 98.442, 139.590, 168.318, 189.108 and 217.836 um, and the CLOCK
+  column at 127.224 um with the status macro at 92.400 um and the quota file at 135.408 um. The column
+  stands four sites east of the site grid's first place, so that its west edge lies between M5
+  tracks (implementation plan, Eight-way derivative).
+- Spares: 770 in 55 clusters, 2.48% of the other placed logic cells, every logic cell within 26.4 um of
+  a cluster. The spare cells and their use are as the second base's ECO note gives them.
+- Macro clocks: each of the 19 macro clock pins behind its own gate, 43 to 63 ps ahead of the register
+  mean on the 256x64 pins, -10 to 57 ps on the 256x128 pins.
+
+Timing, sign-off command, both modes (slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, functional
+     - Hold, functional
+     - Setup, scan shift
+     - Hold, scan shift
+   * - SS
+     - +44.2
+     - +33.7
+     - +651.5
+     - +33.7
+   * - TT
+     - +101.9
+     - +19.6
+     - +709.8
+     - +19.6
+   * - FF
+     - +134.4
+     - +14.1
+     - +743.8
+     - +14.1
+
+The worst setup is a port path, ``slow_ready`` to the request side's ready register; the worst hold is
+at ``scan_in[2]``. Clock skew is 49.9 ps and the skew of the port registers 28.6 ps.
+
+Power on the workload at TT is 130.5 mW against the 140 mW goal: 121.0 mW in the macros, of which
+96.6 mW is the macros' fixed power for the IR check, and 9.5 mW in the clock tree, registers and logic.
+The static IR drop is 1.18% (8.24 mV) at the quota file with the pad rows laid out from the north edge
+as above (``flow/ct_slice_w8.feeds.toml``); with the grade's rows the north field would have no VDD
+feed.
+
+Open items: none. Known weaknesses: the 256x128 pins of ways 6 and 7 run 10 ps behind the register
+mean, since no early tree net lies near the north-east corner, while their reads keep +125 ps; the
+CLOCK column's move off the M5 track rests on the router's markers and one clean pass; tree buffers are
+moved towards the spare clusters after the tree is built, and a later buffer can still lie up to 26.4
+um from one; timing through the macros rests on their typical-only timing views, so those paths are
+estimates; the IR figure holds only with the chip's pad rows laid out from the derivative's north edge.
+
