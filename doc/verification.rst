@@ -119,10 +119,15 @@ Checks of our own
        read rule, and the capture rule that two of the proofs assume
      - copies with a gate on the wrong enable and a capture register that never clears (Second base,
        below)
-   * - ``make lp-macro-clocks``
-     - every macro clock pin is driven through buffers from a gate whose enable is the pin's own
+   * - ``make lp-macro-clocks``, ``make w8-macro-clocks``
+     - every macro clock pin is driven through buffers from a gate whose enable is the pin's own: both
+       enables lead back, through buffers alone, to the same net
      - the release 1.2 base's final database, whose macro clock pins hang on the ungated tree (exit 1 at
-       the first pin)
+       the first pin), and the derivative's r20 database with way 3's 256x64 gate moved onto way 4's
+       enable (run r21)
+   * - hand-off view check (``scripts/check_handoff.py``, in every ``*handoff`` target)
+     - each of the ten views of a hand-off set is there and not empty
+     - a copy of the derivative's set with an empty SPEF and no LEF (exit 1, naming both)
    * - ``make lp-kit-rule-bench``
      - the bench passes with macro models that give a random word after an edge with the enable low
      - a copy that reads the quota file's data one edge after an APB read (Second base, below)
@@ -732,6 +737,10 @@ Its sign-off run on the first full pass (run r19) gave:
      - passed
    * - scan shift through every chain, reset from an unknown state (RTL and final netlist)
      - passed; 5,216 flops in eight chains
+
+The released layout (run r21) gave the same bench, coverage and mutant figures, 24 of 24 in gate
+simulation, and passed the equivalence, RTL, scan shift and reset checks; its eight scan chains hold 5,212 flops,
+110 of them spares (5,216 with 114 spares in r19).
 
 The list of lines and branches that no run reaches is the second base's of run r18, line for line. At
 8 ways the bench's fairness buckets keep two protected ways each, and the bound passes at a deviation
