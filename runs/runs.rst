@@ -353,3 +353,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 4,687 e (spares included)
      - 31,824 e
      - ``r21_derivative_closure.rst``
+   * - r22
+     - c8d6914
+     - seven versions from a clean checkout: SIGNOFF PASS on all seven, final DEFs as r20 and the derivative's as r21's release run
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal, +33.6 second base, +44.2 derivative
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal, +8.8 second base, +14.1 derivative
+     - -
+     - 0
+     - as r18 and r21
+     - as r18 and r21
+     - ``r22_seven_versions.rst``
