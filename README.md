@@ -8,8 +8,8 @@ evictions and aged-out entries to the slow path. It is built flat in ASAP7 at 1.
 and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline. Release 1.2 gives the
 grade a tape-out base with spare cells and makes one functional change on it in metal alone. Release
 1.3 is the 1.2 GHz part's second base: that change in RTL, and the clock of every macro gated by its
-own enable, which takes the workload's power from 209.2 to 160.7 mW. Release 1.4, in progress, is an
-8-way derivative of the second base (2,048 entries, 18 macros) in an outline of its own.
+own enable, which takes the workload's power from 209.2 to 160.7 mW. Release 1.4 is an 8-way
+derivative of the second base (2,048 entries, 18 macros) in an outline of its own.
 
 ![Final frozen layout: macros, placed cells, pins on the west and south edges, power straps (run r07)](doc/ct_slice_layout.png)
 
@@ -20,12 +20,13 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18 and r20 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18 and r20 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15, r17, r18 and r20 |
-| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18 and r20 |
-| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18 and r20 |
-| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17), SIGNOFF PASS again in r18 and r20 |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
+| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22 |
+| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22 |
+| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17), SIGNOFF PASS again in r18, r20 and r22 |
+| 1.4 | 8-way derivative | `ct_slice_w8` | 277e9d4 (with the patches in `metal/`, `lp/` and `w8/`) | c8d6914 | SIGNOFF PASS and release bars passed (r21), SIGNOFF PASS again in r22 |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -49,6 +50,11 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
   pin order. Each of the 23 macro clock pins has a clock gate of its own, enabled by exactly that pin's
   enable and placed with its buffer at the pin (implementation plan, Second base at 1.2 GHz). It runs
   the metal version's bench and vectors unchanged.
+- **1.4 8-way derivative**: the second base's function with 8 ways (2,048 entries, 18 macros), from
+  the second base's RTL with the top's `WAYS` default set to 8 (the patch in `w8/`), laid out in an
+  outline of its own (die 254.61 x 171.18 um) with the second base's pins and pin order, spare plan
+  and macro clock gates (implementation plan, Eight-way derivative). It runs the second base's bench at
+  8 ways.
 
 Release 1.1 is the grade as run r13 built it from a clean checkout of 3c22fc9: SIGNOFF PASS, then
 `signoff run --release` passed on it with the record check, and on both 1.0 versions of the same build
@@ -78,43 +84,45 @@ a setting and whose quota run shows every tenant's over-quota clear at the ports
 six, with final DEFs byte for byte those of r17 and `runs/signoff.csv` unchanged. The release rows keep
 their sources and records; the bench that judges them is now that of f5c3c22.
 
-Release 1.4 is not released yet. Its 8-way derivative (`ct_slice_w8`, sources 3c062f0 with the second
-base's patches and the one in `w8/`) had its first full pass in run r19: routed clean in the outline computed
-from its first clean routed pass, with SIGNOFF PASS (29 passed) and its own checks, spare report and
-macro clock report passing. Run r20 then rebuilt all seven versions from a clean checkout of b5c935b:
-SIGNOFF PASS on each, with the final DEFs of the six earlier versions byte for byte those of r18 and
-the derivative's that of r19. The derivative's closure and release follow once its outline is
-locked.
+Release 1.4 is the 8-way derivative (`ct_slice_w8`) as run r21 built it from commit 277e9d4: SIGNOFF
+PASS with `--record` (29 passed, figures in c8d6914), then `signoff run --release` on the same build
+with the record check (30 passed). Its first full pass (r19, repeated by r20 with all seven versions)
+passed at +11.9 ps of setup at SS; the closure pass of r21 takes it to +44.2 ps by keeping setup in hand
+in the hold repair, which had padded the 256x64 read paths, and by feeding the macro clock gates so that
+the 256x64 pins reach their lead, on the same outline, pins, pin order, macro places and grid (run
+record r21). Run r22 then rebuilt all seven versions from a clean checkout of c8d6914: SIGNOFF PASS on
+each, with the final DEFs of the six earlier versions byte for byte those of r20 and the derivative's
+that of the release run, and `runs/signoff.csv` unchanged.
 
-![Release 1.4 derivative, first full pass, with its spare clusters and macro clock gates marked (run r19)](runs/r19_derivative.png)
+![Release 1.4 derivative as released, with its spare clusters and macro clock gates marked (run r21)](runs/r21_derivative.png)
 
 ## Targets and results
 
-| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r17) | 1.4 derivative (r19) |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r17) | 1.4 derivative (r21) |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps | +33.6 ps | +11.9 ps |
-| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps | +8.8 ps | +13.6 ps |
-| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps | +644.2 ps | +651.3 ps |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps | +33.6 ps | +44.2 ps |
+| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps | +8.8 ps | +14.1 ps |
+| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps | +644.2 ps | +651.5 ps |
 | port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met | met | met | met | met |
 | throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 |
 | lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
 | ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 8 (18) |
-| cells | at most 50,000 synthesized (twice the estimate of 25,000); 45,400 planned for the derivative | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) | 25,879 synthesized, 37,869 placed (924 spares and 66 tie cells among them) | 23,111 synthesized, 32,288 placed (798 spares and 57 tie cells among them) |
-| die area, fixed at RTL freeze | 52,260 to 52,264 um2; derivative at most 45,000 um2 until its band is locked | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 43,584 um2 (254.61 x 171.18 um), its own outline |
+| cells | at most 50,000 synthesized (twice the estimate of 25,000); 45,400 planned for the derivative | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) | 25,879 synthesized, 37,869 placed (924 spares and 66 tie cells among them) | 23,111 synthesized, 31,824 placed (770 spares and 55 tie cells among them) |
+| die area, fixed at RTL freeze | 52,260 to 52,264 um2; derivative 43,582 to 43,586 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 43,584 um2 (254.61 x 171.18 um), its own outline, in the locked band |
 | outline, pins, pin order | the ECO version's (grade); the grade's (base); the base's (metal); the 1.2 base's (second base); the second base's pin order (derivative) | - | - | unchanged | unchanged | unchanged | unchanged | pin order of the second base (0 changes) |
-| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares | 54.8%, 54.5% without the spares | 54.0%, 53.7% without the spares |
-| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left | 924 in 66 clusters, 2.51% of the other 36,879 placed logic cells; farthest logic cell 26.1 um | 798 in 57 clusters, 2.54% of the other 31,433 placed logic cells; farthest logic cell 26.2 um |
+| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares | 54.8%, 54.5% without the spares | 53.8%, 53.5% without the spares |
+| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left | 924 in 66 clusters, 2.51% of the other 36,879 placed logic cells; farthest logic cell 26.1 um | 770 in 55 clusters, 2.48% of the other 30,999 placed logic cells; farthest logic cell 26.4 um |
 | metal-only change | base layers, pins, pin order and outline unchanged; M8 and M9 held | - | - | - | - | met; V7, M8, V8 and M9 held; M1 to M7 and V1 to V6 changed | - | - |
-| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells | 13.1% of logic cells | 6.2% of logic cells |
-| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points | 1.27% (8.9 mV) on the grade's feed points | 1.18% (8.23 mV) on its own feed points, pad rows laid out from the north edge |
-| power on the workload run | at most 185 mW for the second base, 140 mW for the derivative | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW | 160.7 mW | 130.6 mW |
-| power by class: macro, then internal, switching and leakage of the cells and macros, then clock, sequential and combinational logic | - | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.4 mW | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.5 mW | 197.5; 79.8, 6.2, 2.9; 2.6, 3.0, 5.2 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 149.2; 32.0, 6.4, 2.9; 2.6, 3.3, 5.6 mW | 121.0; 26.5, 5.0, 2.4; 2.5, 2.9, 4.2 mW |
-| macro clock gating | each macro clock pin behind its own gate, enabled by that pin's enable | - | - | - | - | - | 23 gates; enabled share 0.360 (256x128), 0.361 (256x64), 0.631 (256x32), 0.097 and 0.067 (quota read and write); lead -15 to +58 ps; pin slew at most 28.6 ps; worst enable slack +115.4 ps (flow, SS) | 19 gates; enabled share 0.361 (256x128), 0.362 (256x64), 0.622 (256x32), 0.096 and 0.058 (quota read and write); lead -9 to +64 ps; pin slew at most 27.9 ps; worst enable slack +107.0 ps (flow, SS) |
+| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells | 13.1% of logic cells | 9.4% of logic cells |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points | 1.27% (8.9 mV) on the grade's feed points | 1.18% (8.24 mV) on its own feed points, pad rows laid out from the north edge |
+| power on the workload run | at most 185 mW for the second base, 140 mW for the derivative | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW | 160.7 mW | 130.5 mW |
+| power by class: macro, then internal, switching and leakage of the cells and macros, then clock, sequential and combinational logic | - | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.4 mW | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.5 mW | 197.5; 79.8, 6.2, 2.9; 2.6, 3.0, 5.2 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 149.2; 32.0, 6.4, 2.9; 2.6, 3.3, 5.6 mW | 121.0; 26.4, 5.1, 2.4; 2.3, 2.9, 4.3 mW |
+| macro clock gating | each macro clock pin behind its own gate, enabled by that pin's enable | - | - | - | - | - | 23 gates; enabled share 0.360 (256x128), 0.361 (256x64), 0.631 (256x32), 0.097 and 0.067 (quota read and write); lead -15 to +58 ps; pin slew at most 28.6 ps; worst enable slack +115.4 ps (flow, SS) | 19 gates; enabled share 0.361 (256x128), 0.362 (256x64), 0.622 (256x32), 0.096 and 0.058 (quota read and write); lead -10 to +64 ps (256x64 +43 to +63 ps); pin slew at most 28.7 ps; worst enable slack +167.1 ps (flow, SS) |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 | M2 to M7 signals | M2 to M7 signals |
 | DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
 | RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; 30 of 30 in r18, 29 again in r20 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 30 of 30 and 20 of 20 |
-| bench and gate simulation | every run passes | pass (r18: 12 of 12 runs; 24 of 24 on the netlists) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24); at 8 ways on a copy of its RTL, 12 of 12 (`make bench-w8`) | pass (r19: 12 of 12 runs at 8 ways; 24 of 24) |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; 30 of 30 in r18, 29 again in r20, 30 in r22 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20; 19 of 20 in the control group in r22 | 29 of 30 and 20 of 20; 19 of 20 in the control group in r22 | 30 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass (r18: 12 of 12 runs; 24 of 24 on the netlists) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24); at 8 ways on a copy of its RTL, 12 of 12 (`make bench-w8`) | pass (r21: 12 of 12 runs at 8 ways; 24 of 24) |
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted | - | - |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
@@ -130,8 +138,9 @@ plan are in r14. Figures from runs that rest on the SRAMs' typical-only timing v
 run r17 on commit af60a49: its macro clock figures from `make lp-macro-clocks` on that layout (the
 flow's parasitics, SS), its enabled shares from `scripts/macro_power.py` on r17's power run, and the
 trials that led to it are in r16. The power by class of the earlier versions is from their r15 runs. The derivative's figures come from
-run r19 on commit 3c062f0 (the sign-off command's first full pass, its spare report, its macro clock
-report and `scripts/macro_power.py` on that run).
+run r21 on commit 277e9d4 (the sign-off command's `--record` run, repeated by the `--release` run, its
+spare report, its macro clock report and `scripts/macro_power.py` on that run); its first full pass,
+r19 on 3c062f0, is in the run record r19.
 The macro class is the macros' Liberty power with the fixed macro power for IR drop (119.4 mW at 1.2
 GHz); the internal, switching and leakage figures leave that fixed power out, and clock, sequential,
 combinational and macro add up to the total.
@@ -168,7 +177,8 @@ second base, the 8-way derivative, and the seven sets of hand-off views (`build/
 `build/handoff/1g2lp` and `build/handoff/w8`: GDS, DEF, LEF, Liberty per corner, netlist, SPEF, SDC by
 mode and the pin-order file, which is the same file in all seven). It then runs the sign-off command on
 each version and the project's own checks on each final netlist. It took 73 minutes on 15 cores for
-the first six versions in run r18, and 84 minutes for all seven in run r20, with CI beside it. Each layout
+the first six versions in run r18, 84 minutes for all seven in run r20, with CI beside it, and 82
+minutes for all seven in run r22 with the machine to itself. Each layout
 stage is a file target on the content of its inputs, so only what changed is built again. The target
 fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
 of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
@@ -204,7 +214,7 @@ sign-off runs.
   `-D variant=metal`, the metal version, and `signoff/ct_slice_1g2lp.toml`, which includes the second
   base's locked limits (the grade's, with a power goal of at most 185 mW), and `signoff/ct_slice_w8.toml`,
   which includes the derivative's locked limits (the second base's clocks and ports, 45,400 planned
-  cells, a die of at most 45,000 um2 and at most 140 mW).
+  cells, a die of 43,582 to 43,586 um2 and at most 140 mW).
 - The team's synthesis, layout, simulation and equivalence tools, reached only through `tools/` (see
   `tools/README.rst` for versions and which tool runs each step).
 - OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and KLayout (pictures, GDS merge), Verilator,
@@ -235,14 +245,17 @@ and fails on any other driver. The design is flat, so there is no timing across 
   command's frozen check shows against the ECO version's final DEF; the release 1.2 base shows the same
   against the grade's, and the metal version keeps the base's cells, fill and layers from V7 up. The
   derivative's outline is its own, computed at 54% from its first clean routed pass and fixed since:
-  core 250.29 x 166.86 um, die 254.61 x 171.18 um (implementation plan, Eight-way derivative). Until it
-  joins the locked limits as a band, the sign-off command holds the die to at most 45,000 um2.
+  core 250.29 x 166.86 um, die 254.61 x 171.18 um (implementation plan, Eight-way derivative). The
+  locked limits hold its die area to a band of 43,582 to 43,586 um2, so a change that needs more room
+  is a listed miss, not a new outline.
 - Clock structure (run r05): clock gates at the centre of their registers, scan chains stitched again
   leaf by leaf after the tree, and the macro clock pins scheduled 50 ps ahead of the register mean,
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps. In
   the second base each macro clock pin hangs on its own gate and buffer at the pin, and the gate's
   clock input is moved to reach the lead.
-- Open items: none. The pending lists are empty for all six versions (r18) and for the derivative (r19).
+- Open items: none. The pending lists are empty for all six versions (r18) and for the derivative
+  (r19, r21). Closed with release 1.4: the derivative's outline is locked as a band, its worst setup
+  went from +11.9 to +44.2 ps at SS (r21), its hand-off set is built and checked, and it is released.
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
   mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
   of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
@@ -268,22 +281,23 @@ and fails on any other driver. The design is flat, so there is no timing across 
   the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs.
 - A second survivor that no test reaches: `u_quota.clear` stuck at 0 for one tenant's over-quota flag,
   drawn in the control group and surviving in the release run of the release 1.2 metal version (r15)
-  and in the trials r16, and set aside by the sign-off command's rule since r17. The credit's recompute
+  and in the trials r16, set aside by the sign-off command's rule from r17 to r20, and drawn again and
+  surviving on the metal version and the second base in r22 (19 of 20, above the bar). The credit's recompute
   writes the same value one edge later. Module proofs show for tenants 130, 71 and 255 that the planted
   clear changes the over-quota vector only in that cycle, or after a reset before initialisation; that
   no insert reads the vector in that cycle is argued from the RTL and the quota unit's own assertion, not
   proved (verification notes, Over-quota clear). The quota run now shows every tenant's return to its
   limit at the ports, and it catches a clear that is lost altogether, which the bench before this
   missed for tenant 130.
-- Weaknesses of the derivative's first pass (r19): its worst setup path, +11.9 ps at SS, is a 256x64
-  read, whose pins reach a lead of 17 to 49 ps against the 50 ps aimed at, and the 256x128 pins reach
-  -9 to +25 ps; the lead was derived again and kept at 50 ps (implementation plan, Eight-way
-  derivative), so more lead on those pins is left to closure; the CLOCK column is moved off the M5
-  track phase because the quota file's pins failed detailed routing under a track, a cause read from the
-  router's markers and confirmed by one pass, not by a study of pin access; buffers that the tree adds
-  after the spare clusters lie up to 26.2 um from one; the IR figure needs the chip's pad rows laid out
-  from the derivative's north edge (integration notes, Power grid); the outline's band is not locked
-  yet, so only the 45,000 um2 bound and the floorplan check's 54% hold it.
+- Weaknesses of the derivative (r21): the 256x128 pins of ways 6 and 7 run 10 ps behind the register
+  mean, since no early tree net lies within 100 um of their gates at the field's north-east corner,
+  while their reads keep +125 ps; the closure keeps 25 ps of setup in hand in every repair, which the
+  hold repair can no longer spend, and the worst hold at FF is +14.1 ps at a scan input; the CLOCK
+  column is moved off the M5 track phase because the quota file's pins failed detailed routing under a
+  track, a cause read from the router's markers and confirmed by one pass, not by a study of pin access;
+  tree buffers beyond 24 um of every spare cluster are moved towards one after the tree is built, and
+  buffers that the repairs add later can lie farther (26.4 um at worst); the IR figure needs the chip's
+  pad rows laid out from the derivative's north edge (integration notes, Power grid).
 
 ## Layout of the repository
 
