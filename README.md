@@ -163,10 +163,11 @@ metal version's under the kit's read rule, and runs the bench under that read ru
 bench at 8 ways on the derivative's RTL outside the sign-off command (`make bench-w8`), the proofs of
 the over-quota clear and the bench on copies with planted clear faults. The derivative's sources are made in the first lane with the others, since its bench, function and
 placement lanes would otherwise each build them at once. It ends with a line per check
-and the total time: 31 checks in 8 minutes 24 seconds on 15 cores from a clean clone of b59f5e4 with an
-empty HOME (8 minutes 30 seconds from 9691c04, where the derivative's sources were still made by its
-lanes), and in 10 minutes 2 seconds from 53469ca beside the full sign-off run r20 (26 checks in 7
-minutes 28 seconds from c061319 before the derivative).
+and the total time: 31 checks, 559 seconds in the checks and about 9 minutes 30 seconds in all, on 15
+cores from a clean clone of 3826720 with an empty HOME (the grade's proofs are the longest lane, at
+471 seconds); 8 minutes 24 seconds from b59f5e4, before the closure of the derivative, and 10 minutes
+2 seconds from 53469ca beside the full sign-off run r20 (26 checks in 7 minutes 28 seconds from c061319
+before the derivative).
 
     make signoff
 
