@@ -621,6 +621,13 @@ module ct_slice_tb;
   bit reset_done = 0;
   bit reset_keep_offer = 0;
 
+  // APB leaves PWRITE, PADDR and PWDATA free while PSEL is low, so a master held in reset may show
+  // any transfer there.
+  bit reset_bus_drive = 0;
+  bit reset_bus_write;
+  bit [11:0] reset_bus_address;
+  bit [31:0] reset_bus_data;
+
   initial begin
     forever begin
       wait (reset_go);
@@ -649,6 +656,11 @@ module ct_slice_tb;
             apb_abort = 1;
             apb_psel = 1'b0;
             apb_penable = 1'b0;
+            if (reset_bus_drive) begin
+              apb_pwrite = reset_bus_write;
+              apb_paddr = reset_bus_address;
+              apb_pwdata = reset_bus_data;
+            end
           end
         end
       end

@@ -1084,6 +1084,31 @@
         sync_plan();
       end
 
+      // APB reset while a back-to-back access waits for the last acknowledge to drop. The master in
+      // reset shows a write of EPOCH with PSEL low, which no register may take.
+      prepare_state();
+      reset_bus_drive = 1;
+      reset_bus_write = 1;
+      reset_bus_address = ADDR_EPOCH;
+      for (int offset = 0; offset < 40; offset++) begin
+        reset_bus_data = 32'h0000_6000 + offset;
+        fork
+          begin
+            bit [31:0] ignored;
+            apb_access(0, ADDR_STATUS, 0, ignored, error, completed);
+            apb_access(0, ADDR_TIMEOUT, 0, ignored, error, completed, 1);
+          end
+          begin
+            wait (apb_pready === 1'b1);
+            @(posedge pclk);
+            #(0.5 * offset);
+            presetn_pulse(min_reset_ns());
+          end
+        join
+        check_register(ADDR_EPOCH);
+      end
+      reset_bus_drive = 0;
+
       // Both resets at their minimum lengths, together and overlapping either way, from traffic
       for (int variant = 0; variant < 3; variant++) begin
         prepare_state();
