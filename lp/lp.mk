@@ -1,13 +1,13 @@
 # RELEASE 1.3: THE 1.2 GHZ PART'S SECOND BASE
 # The sources are the metal version's copy (the grade's patches, the tenant guard's RTL and bench
-# patches and its model-written vectors) with the gating patch applied, in build/1g2lp/src. The layout
-# is a fresh one of the grade's floorplan with the release 1.2 spare plan, under build/1g2lp, and its
-# clock steps place a gate and a buffer at each macro clock pin.
+# patches and its model-written vectors) with the gating patch and the APB side's patch applied, in
+# build/1g2lp/src. The layout is a fresh one of the grade's floorplan with the release 1.2 spare plan,
+# under build/1g2lp, and its clock steps place a gate and a buffer at each macro clock pin.
 LP_BUILD ?= build/1g2lp
 LP_SRC = $(LP_BUILD)/src
 LP_DESIGN = $(LP_BUILD)/design.json
 LP_CONFIG = signoff/ct_slice_1g2lp.toml
-LP_PATCHES = lp/ct_slice_1g2lp.rtl.patch
+LP_PATCHES = lp/ct_slice_1g2lp.rtl.patch lp/ct_slice_1g2lp.apb_side.rtl.patch
 LP_RTL_FILES = $(LP_SRC)/rtl/ct_pkg.sv $(addprefix $(LP_SRC)/,$(filter-out rtl/ct_pkg.sv,$(RTL_FILES)))
 LP_HANDOFF_DIR = build/handoff/1g2lp
 LP_FLOW_CONFIGS ?= flow/config.mk flow/config_1g2.mk flow/config_1g2s.mk flow/config_1g2lp.mk

@@ -2,8 +2,9 @@
 """Write the design JSON of the release 1.3 copy.
 
 The copy is the metal version's sources (the grade's chain of patches, the tenant guard's RTL and bench
-patches and the vector files that the copy's own model wrote) with the gating patch applied. Its bench
-and vectors are used as they are; only the design JSON's paths and flow settings are written here.
+patches and the vector files that the copy's own model wrote) with the gating patch and the APB side's
+patch applied. Its bench and vectors are used as they are; only the design JSON's paths and flow
+settings are written here.
 """
 import argparse
 import importlib.util
