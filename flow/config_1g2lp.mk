@@ -12,6 +12,12 @@ export SPARE_REACH_UM = 26
 # the flow's estimate had them within it. Slews are repaired to 10% below the limits.
 export SLEW_MARGIN = 10
 
+# The timer sees the scan-enable tree as ideal while scan_en is held by case analysis, so a run with the
+# APB side's patch met the flow's slew rules there and failed sign-off's on 23 SE pins (338 ps against
+# 320 ps), where the same layout read 344 ps in the flow with scan_en free. The tree is repaired once
+# more with scan_en free after the clock tree (flow/macro_gates_cts.tcl).
+export SCAN_ENABLE_REPAIR = 1
+
 # CLOCK TREE
 # Each macro clock gate stands at its macro's clock pin and drives it through a buffer there. A macro is
 # scheduled by moving its gate's clock input to an earlier net of the tree.

@@ -309,6 +309,20 @@ set request_inputs [get_ports {req_valid req_opcode* req_tenant* req_action* req
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(REQUEST_HOLD_EXTRA_PS)}] $request_inputs
 repair_timing_helper
 set_input_delay {*}[at_mean_arrival clk] -min 0 $request_inputs
+
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant by case analysis, so the timer carries no transition down the
+# scan-enable tree, and every repair sees its nets driven by ideal steps. Sign-off reads the
+# transitions that scan_en makes when it changes. With SCAN_ENABLE_REPAIR set, the case analysis is
+# lifted while the electrical rules are repaired once more, so the tree is buffered for those
+# transitions, and then set back as the constraints give it.
+if {[info exists ::env(SCAN_ENABLE_REPAIR)] && $::env(SCAN_ENABLE_REPAIR)} {
+    unset_case_analysis [get_ports scan_en]
+    estimate_parasitics -placement
+    repair_design_helper
+    set_case_analysis 0 [get_ports scan_en]
+    estimate_parasitics -placement
+}
 detailed_placement
 check_placement -verbose
 source [file join [file dirname [info script]] report_macro_clocks.tcl]
