@@ -50,19 +50,19 @@ ct_slice_1g2,wire_length_um,523262
 ct_slice_1g2lp,bench_cycles_per_kop,2000
 ct_slice_1g2lp,bench_fairness_deviation_pct,12
 ct_slice_1g2lp,bench_hit_latency_cycles,6
-ct_slice_1g2lp,cell_area_um2,5480.93
+ct_slice_1g2lp,cell_area_um2,5491
 ct_slice_1g2lp,core_area_um2,50266.4
 ct_slice_1g2lp,die_area_um2,52262.2
 ct_slice_1g2lp,excepted_endpoints,352
 ct_slice_1g2lp,exceptions,20
-ct_slice_1g2lp,hold_slack_ns,0.008762
+ct_slice_1g2lp,hold_slack_ns,0.01119
 ct_slice_1g2lp,max_delays_ns,0.833
 ct_slice_1g2lp,period_ns,0.833
-ct_slice_1g2lp,power_mw,160.716
-ct_slice_1g2lp,setup_slack_ns,0.033551
-ct_slice_1g2lp,synth_cells,25879
-ct_slice_1g2lp,timed_endpoints,29298
-ct_slice_1g2lp,wire_length_um,534473
+ct_slice_1g2lp,power_mw,160.817
+ct_slice_1g2lp,setup_slack_ns,0.031361
+ct_slice_1g2lp,synth_cells,25896
+ct_slice_1g2lp,timed_endpoints,29302
+ct_slice_1g2lp,wire_length_um,531436
 ct_slice_1g2s-base,bench_cycles_per_kop,2000
 ct_slice_1g2s-base,bench_fairness_deviation_pct,12
 ct_slice_1g2s-base,bench_hit_latency_cycles,6
@@ -98,16 +98,16 @@ ct_slice_1g2s-metal,wire_length_um,528402
 ct_slice_w8,bench_cycles_per_kop,2000
 ct_slice_w8,bench_fairness_deviation_pct,3
 ct_slice_w8,bench_hit_latency_cycles,6
-ct_slice_w8,cell_area_um2,4686.55
+ct_slice_w8,cell_area_um2,4702.43
 ct_slice_w8,core_area_um2,41763.4
 ct_slice_w8,die_area_um2,43584.1
 ct_slice_w8,excepted_endpoints,352
 ct_slice_w8,exceptions,20
-ct_slice_w8,hold_slack_ns,0.014111
+ct_slice_w8,hold_slack_ns,0.014028
 ct_slice_w8,max_delays_ns,0.833
 ct_slice_w8,period_ns,0.833
-ct_slice_w8,power_mw,130.515
-ct_slice_w8,setup_slack_ns,0.044191
-ct_slice_w8,synth_cells,23111
-ct_slice_w8,timed_endpoints,25710
-ct_slice_w8,wire_length_um,413738
+ct_slice_w8,power_mw,130.648
+ct_slice_w8,setup_slack_ns,0.032459
+ct_slice_w8,synth_cells,22787
+ct_slice_w8,timed_endpoints,25706
+ct_slice_w8,wire_length_um,425177
