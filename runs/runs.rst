@@ -364,3 +364,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - as r18 and r21
      - as r18 and r21
      - ``r22_seven_versions.rst``
+   * - r23
+     - 81b89a6, records 308b3f3
+     - the APB side's repair: second base and derivative laid out afresh (pass a: the second base failed sign-off's electrical check on 23 scan enable pins, 338 ps against 320 ps; pass b: the scan-enable tree repaired with ``scan_en`` free), both to GDS and the sign-off command with ``--record`` and ``--release``: SIGNOFF PASS; the frozen version with the pending rows: SIGNOFF OPEN
+     - +31.4 second base, +32.5 derivative; +80.5 frozen
+     - 0
+     - +11.2 second base, +14.0 derivative; +7.6 frozen
+     - -
+     - 0
+     - 5,491 second base, 4,702 derivative (spares included)
+     - 37,399 second base, 31,824 derivative
+     - ``r23_apb_reset_repair.rst``
