@@ -24,7 +24,8 @@ codes). The release 1.2 versions are fed at the grade's points (``flow/ct_slice_
 ``make lp-handoff`` builds the set of release 1.3, the 1.2 GHz part's second base, under
 ``build/handoff/1g2lp/``, with the same file names, outline, pins and pin order as the release 1.2
 base. It behaves as the release 1.2 metal version at every port, tenant guard and response code 11
-included, and draws less power, since each macro's clock is gated by its own enable. It is fed at the
+included, except that an APB access abandoned by ``presetn`` starts nothing in the core (interface note,
+APB reset), and draws less power, since each macro's clock is gated by its own enable. It is fed at the
 grade's points as well.
 ``make w8-handoff`` builds the set of release 1.4, the 8-way derivative, under ``build/handoff/w8/``,
 with the same file names and the same pin-order file. Its outline is its own (die 254.61 x 171.18 um),
@@ -109,6 +110,11 @@ Clocks and resets
   own synchronizers.
 - ``rst_n`` and ``presetn`` must each stay low for at least 3 ``pclk`` plus 3 ``clk`` cycles (33 ns at
   the nominal clocks). The derivation is in the interface note, section Resets.
+- Releases 1.0 to 1.2 only: ``presetn`` that falls while a back-to-back APB access waits for the
+  acknowledge of the one before it can make the core perform the transfer that the bus shows while the
+  master is in reset (interface note, APB reset). A chip that takes one of them should keep ``apb_pwrite``
+  low while ``presetn`` is asserted, so that such a transfer is a read, or assert ``presetn`` only
+  between accesses. Releases 1.3 and 1.4 need neither.
 - In scan shift both clocks run at 100 MHz with ``scan_en`` high. The eight chains run from
   ``scan_in[n]`` to ``scan_out[n]``.
 
@@ -159,8 +165,8 @@ pad rows must go on across the block's north and south edges at the same 34.56 u
 of the rows that straddle an edge must land on the block's M9 straps where they overlap them. The
 feed points of the grade's IR check (``flow/ct_slice_1g2.feeds.toml``) are those pads, and with them the
 grade drops 2.07% on VDD and 2.17% on VSS (run r09). Without the straddling VDD row it drops 3.12%.
-The second base of release 1.3 draws 160.7 mW on the workload against the grade's 208.3 mW, and drops
-1.05% on VDD and 1.27% on VSS at the same points (run r17).
+The second base of release 1.3 draws 160.8 mW on the workload against the grade's 208.3 mW, and drops
+1.05% on VDD and 1.27% on VSS at the same points (run r23).
 
 The 8-way derivative is 16.0 um lower than the 10-way parts, so with the grade's phase no VDD row would
 reach its north edge, where the key macros and the quota file lie. Its pad rows keep the 34.56 um pitch
@@ -168,14 +174,14 @@ per rail with a VDD row centred on the north ends of the M9 straps (169.03 um ab
 edge, at the north core edge) and the VSS rows half a pitch away, and the rows that straddle the north and south edges
 land on the block's M9 straps where they overlap them. The pads stand on every second M9 strap of each
 rail, as for the grade. ``flow/ct_slice_w8.feeds.toml`` holds the points, and with them the derivative
-drops 1.18% on VDD and 1.04% on VSS on the workload's 130.6 mW (run r19), and 1.18% on the released
-layout's 130.5 mW (run r21).
+drops 1.18% on VDD and 1.04% on VSS on the workload's 130.6 mW (run r19), and 1.17% on the released
+layout's 130.6 mW (run r23).
 
 Hand-off note: 8-way derivative (release 1.4)
 ---------------------------------------------
 
 ``ct_slice_w8`` is the second base with 8 ways instead of 10: 2,048 entries in 18 macros. The figures
-are those of its release run (run r21, sources 277e9d4, records c8d6914), on the views that ``make
+are those of its release run (run r23, sources 81b89a6, records 308b3f3), on the views that ``make
 w8-handoff`` writes under ``build/handoff/w8/``.
 
 At the ports it differs from the second base only in what 8 ways hold (interface note, 8-way
@@ -197,10 +203,10 @@ In the layout it differs as follows.
   column at 127.224 um with the status macro at 92.400 um and the quota file at 135.408 um. The column
   stands four sites east of the site grid's first place, so that its west edge lies between M5
   tracks (implementation plan, Eight-way derivative).
-- Spares: 770 in 55 clusters, 2.48% of the other placed logic cells, every logic cell within 26.4 um of
+- Spares: 770 in 55 clusters, 2.48% of the other placed logic cells, every logic cell within 25.0 um of
   a cluster. The spare cells and their use are as the second base's ECO note gives them.
-- Macro clocks: each of the 19 macro clock pins behind its own gate, 43 to 63 ps ahead of the register
-  mean on the 256x64 pins, -10 to 57 ps on the 256x128 pins.
+- Macro clocks: each of the 19 macro clock pins behind its own gate, -5 to 68 ps ahead of the register
+  mean on the 256x64 pins, 18 to 66 ps on the 256x128 pins.
 
 Timing, sign-off command, both modes (slack in ps):
 
@@ -213,34 +219,34 @@ Timing, sign-off command, both modes (slack in ps):
      - Setup, scan shift
      - Hold, scan shift
    * - SS
-     - +44.2
-     - +33.7
+     - +32.5
+     - +25.2
      - +651.5
-     - +33.7
+     - +25.2
    * - TT
-     - +101.9
-     - +19.6
-     - +709.8
-     - +19.6
+     - +96.3
+     - +22.4
+     - +710.9
+     - +22.4
    * - FF
-     - +134.4
-     - +14.1
-     - +743.8
-     - +14.1
+     - +126.5
+     - +14.0
+     - +742.9
+     - +14.0
 
-The worst setup is a port path, ``slow_ready`` to the request side's ready register; the worst hold is
-at ``scan_in[2]``. Clock skew is 49.9 ps and the skew of the port registers 28.6 ps.
+The worst setup is a port path, ``slow_ready`` to a register of the request side's slow-path credit; the
+worst hold is at ``req_valid``. Clock skew is 51.6 ps and the skew of the port registers 28.0 ps.
 
-Power on the workload at TT is 130.5 mW against the 140 mW goal: 121.0 mW in the macros, of which
-96.6 mW is the macros' fixed power for the IR check, and 9.5 mW in the clock tree, registers and logic.
-The static IR drop is 1.18% (8.24 mV) at the quota file with the pad rows laid out from the north edge
+Power on the workload at TT is 130.6 mW against the 140 mW goal: 121.0 mW in the macros, of which
+96.6 mW is the macros' fixed power for the IR check, and 9.6 mW in the clock tree, registers and logic.
+The static IR drop is 1.17% (8.22 mV) at the quota file with the pad rows laid out from the north edge
 as above (``flow/ct_slice_w8.feeds.toml``); with the grade's rows the north field would have no VDD
 feed.
 
-Open items: none. Known weaknesses: the 256x128 pins of ways 6 and 7 run 10 ps behind the register
-mean, since no early tree net lies near the north-east corner, while their reads keep +125 ps; the
+Open items: none. Known weaknesses: way 7's 256x64 pin runs 5 ps behind the register mean, while the
+256x64 reads keep +40.8 ps; the
 CLOCK column's move off the M5 track rests on the router's markers and one clean pass; tree buffers are
-moved towards the spare clusters after the tree is built, and a later buffer can still lie up to 26.4
+moved towards the spare clusters after the tree is built, and a later buffer can still lie up to 25.0
 um from one; timing through the macros rests on their typical-only timing views, so those paths are
 estimates; the IR figure holds only with the chip's pad rows laid out from the derivative's north edge.
 

@@ -601,6 +601,14 @@ on an access whose request has dropped, it completes or abandons that access wit
 and takes no new request until it has seen the request low and its acknowledge is low (second review,
 case R2-2). A quota write whose slot has started still lands.
 
+The APB side takes a transfer only while ``apb_psel`` is high. An access that has not started its
+request when ``presetn`` falls, such as a back-to-back access waiting for the acknowledge of the one
+before it to drop, is abandoned once the master in reset drops ``apb_psel``: no request starts for it,
+and nothing that the bus shows during the reset reaches a register. Releases 1.0 to 1.2 do not meet
+this. Their APB side keeps such an access after ``apb_psel`` falls and can start its request in the
+``pclk`` edges before it sees ``presetn``, with the direction, address and data that the bus shows
+then, so a write shown there lands (README, Design state).
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
