@@ -377,6 +377,8 @@ because its receiver sits across the pipeline (design review, G-4), which leaves
      - one cycle
      - above +40
      - +88.9
+     - +118.6
+     - +43.5
 
 The slacks are the flow's, after routing, with the flow's parasitics. Run r08 lists only the endpoints
 within 40 ps of failing. Figures that rest on the macros' typical views are estimates. The release 1.0
@@ -432,12 +434,16 @@ after routing in run r09.
      - +35.6
    * - writes into the 256x64
      - +61.8
+     - +118.6
+     - +43.5
      - +33.6
    * - writes into the 256x128
      - +134.8
      - +34.7
 
 A lead L moves setup slack from the writes to the reads. The quota file balances at 18.6 ps more lead
+     - +188.8
+     - +26.8
 than it reaches and the 256x64 at 6.2 ps more, while the macro inputs keep 34 to 37 ps of hold above
 the 50 ps that the macros need. We keep L = 50 ps. The scheme reaches leads of -9 to +35 ps at the
 macro pins (13 pins on buffers of their own, r09), as it did in release 1.0.
@@ -460,7 +466,8 @@ Second base at 1.2 GHz
 
 Release 1.3 is the next tape-out base of the 1.2 GHz part. The tenant guard of the release 1.2 metal
 version goes into the RTL, and the clock of every macro is gated by its own enable. At its ports the
-second base behaves as the metal version, cycle for cycle, with lower power. It keeps the release 1.2
+second base behaves as the metal version, cycle for cycle, with lower power, except that its APB side
+takes a transfer only while ``apb_psel`` is high (interface note, APB reset). It keeps the release 1.2
 base's outline, pins and pin order, the grade's floorplan, macro places, grid and feed points, and the
 release 1.2 spare plan. Its sign-off level is ``ct_slice_1g2lp``.
 
@@ -468,10 +475,12 @@ Sources
 ~~~~~~~
 
 The RTL is the metal version's copy (the grade's chain of patches, then the tenant guard's RTL and
-bench patches in ``metal/``, with its model-written vector files) with one more patch,
-``lp/ct_slice_1g2lp.rtl.patch``, applied under ``build/1g2lp/src``. The bench and vector files are the
-metal version's, unchanged. The tenant guard's owner register, which the metal version made from a
-spare flop, is an ordinary register of the select unit here.
+bench patches in ``metal/``, with its model-written vector files) with two more patches applied under
+``build/1g2lp/src``: the gating patch ``lp/ct_slice_1g2lp.rtl.patch`` and the APB side's patch
+``lp/ct_slice_1g2lp.apb_side.rtl.patch``, which removes the register that kept a started transfer
+after ``apb_psel`` fell. The bench and vector files are the metal version's, unchanged. The tenant
+guard's owner register, which the metal version made from a spare flop, is an ordinary register of the
+select unit here.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -672,13 +681,16 @@ other placed logic cells, and the tree put a leaf buffer 28.3 um and, with bins 
 root buffer 29.9 um from the nearest cluster. The tree step therefore moves each tree buffer that lies
 more than 24 um from every cluster straight towards the nearest one (``SPARE_CLOCK_REACH_UM``); four
 moved, by 0.4 to 4.3 um, and the farthest logic cell, a repair's inverter, lies 26.4 um from a cluster.
+On the released layout (r23) the clusters are again 55 with 770 spares, 2.48% of the other placed
+logic cells, and the farthest logic cell lies 25.0 um from one.
 
 Clock lead of the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lead is derived again from the paths on both sides of the macros after routing (``make
-w8-macro-paths``, flow parasitics), with the 19 gates scheduled for L = 50 ps: first on the layout of
-the first full pass (r19), then on that of the closure pass (r21, pass e), which is the released one.
+w8-macro-paths``, flow parasitics), with the 19 gates scheduled for L = 50 ps: on the layout of the
+first full pass (r19), on that of the closure pass (r21, pass e), and on the released one (r23), which
+has the closure pass's settings and the APB side's patch.
 
 .. list-table::
    :header-rows: 1
@@ -688,46 +700,64 @@ the first full pass (r19), then on that of the closure pass (r21, pass e), which
      - Hold at FF, r19 (ps)
      - Setup at SS, r21 (ps)
      - Hold at FF, r21 (ps)
+     - Setup at SS, r23 (ps)
+     - Hold at FF, r23 (ps)
    * - quota file read
      - +58.5
      - +137.1
      - +84.2
      - +138.5
+     - +93.2
+     - +133.0
    * - status read
      - +503.2
      - +160.3
      - +485.8
      - +162.9
+     - +496.4
+     - +152.0
    * - 256x64 read
      - +10.0
      - +134.9
      - +71.7
      - +140.1
+     - +40.8
+     - +134.8
    * - 256x128 read
      - +107.0
      - +148.8
      - +125.2
      - +153.8
+     - +133.7
+     - +131.9
    * - writes into the quota file
      - +63.3
      - +31.8
      - +108.7
      - +36.4
+     - +118.6
+     - +43.5
    * - writes into the status macro
      - +173.1
      - +32.7
      - +233.3
      - +29.8
+     - +200.9
+     - +32.5
    * - writes into the 256x64
      - +113.9
      - +31.4
      - +107.0
      - +42.7
+     - +103.2
+     - +30.5
    * - writes into the 256x128
      - +212.8
      - +29.3
      - +202.5
      - +27.8
+     - +188.8
+     - +26.8
 
 In r19 the 256x64 reads bound at +10.0 ps, with their pins 17 to 49 ps ahead. Reading the worst of them
 (run r21) showed two causes besides the lead. The hold repair after global routing had put 39.5 ps of
@@ -739,13 +769,19 @@ for ways 0 and 1. The derivative's settings (``flow/config_w8.mk``) now keep 25 
 every repair, count 40 ps a feed buffer out to 100 um, time the eight best picks and allow a second
 buffer beside the gate, which lands between the arrivals that one buffer gives from two tree levels.
 
-With these the 256x64 pins reach 43 to 63 ps of lead and their reads keep +71.7 ps, the quota file
-reaches 63 ps and balances its reads against its writes within 25 ps, and the writes into the 256x64
-keep +107.0 ps, so more lead would cost the writes nothing they need but would not be asked for by any
-read. The 256x128 pins of ways 0 to 5 reach 23 to 57 ps, and those of ways 6 and 7, at the field's
-north-east corner, stay at -10 ps: no tree net that arrives before 177 ps lies within 100 um of their
-gates. Their reads keep +125.2 ps and no path asks for more. The macro inputs keep 27.8 to 42.7 ps of
-hold above the macros' 50 ps. L = 50 ps stands, and the closure pass's layout is the released one.
+With these the 256x64 pins of r21 reach 43 to 63 ps of lead and their reads keep +71.7 ps, the quota
+file reaches 63 ps and balances its reads against its writes within 25 ps, and the writes into the
+256x64 keep +107.0 ps, so more lead would cost the writes nothing they need but would not be asked for
+by any read. The 256x128 pins of ways 0 to 5 reach 23 to 57 ps, and those of ways 6 and 7, at the
+field's north-east corner, stay at -10 ps: no tree net that arrives before 177 ps lies within 100 um of
+their gates. Their reads keep +125.2 ps and no path asks for more. The macro inputs keep 27.8 to 42.7
+ps of hold above the macros' 50 ps.
+
+On the released layout (r23) the same schedule gives the 256x64 pins -5 to 68 ps of lead, way 7's
+being the late one, and their reads keep +40.8 ps; the 256x128 pins reach 18 to 66 ps and their reads
+keep +133.7 ps; the quota file reaches 68 to 70 ps, and its reads keep +93.2 ps against +118.6 ps for
+its writes. The macro inputs keep 26.8 to 43.5 ps of hold. No path asks for a different lead, and
+L = 50 ps stands.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

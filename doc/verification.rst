@@ -46,7 +46,9 @@ watchdog.
      - requests offered in both slot phases (DR-4), present-key insert at the limit (DR-5)
    * - ``resets``
      - each reset at every offset of a transfer and an APB access, both together, the first access after
-       each, ``presetn`` during a waiting quota access (DR-7, R2-2, R2-3)
+       each, ``presetn`` during a waiting quota access (DR-7, R2-2, R2-3), and 40 ``presetn`` pulses
+       over a back-to-back access's wait with a write of EPOCH shown on the bus in reset, each followed by
+       a read of EPOCH
    * - ``age``
      - epoch wrap, renew, remove, AGE_NONE, up to WAYS AGE operations per bucket (DR-9, R2-4)
    * - ``backpressure``
@@ -516,13 +518,16 @@ Second base
 -----------
 
 The second base (``ct_slice_1g2lp``) runs the metal version's bench copy and vector files unchanged on
-its own RTL, which is the metal version's with the gating patch. The gates change no cycle at any port,
-so nothing in the bench was added for them.
+its own RTL, which is the metal version's with the gating patch and the APB side's patch. The gates
+change no cycle at any port, so nothing in the bench was added for them. The APB side's patch changes
+only what an access does after ``apb_psel`` falls without a completion, which happens only when the
+master is reset; the locked reset run sweeps ``presetn`` over that case.
 
-Results of the sign-off command on the second base's RTL and netlists (run r17): bench 16 of 16 runs,
-gate simulation 24 of 24, 99.1% of lines (649 of 655) and 98.6% of branches (279 of 283), mutants 29 of
-30 and 20 of 20. The survivor is the initial value of tenant 130's one-over bit, as in every version
-since the frozen one. In the trial runs of r16 the control group's draw also kept mutant 107
+Results of the sign-off command on the second base's RTL and netlists (run r23, with the APB side's
+patch): bench 16 of 16 runs, gate simulation 24 of 24, 99.1% of lines (645 of 651) and 98.6% of
+branches (277 of 281), mutants 30 of 30 and 20 of 20; the patch took four lines and two branches away
+with the register it removed. The draws of r17 and r22 on the second base kept one survivor, the
+initial value of tenant 130's one-over bit, as in every version since the frozen one. In the trial runs of r16 the control group's draw also kept mutant 107
 (``u_quota.clear`` stuck at 0 for tenant 130's over-quota flag), which survived, 19 of 20; so did the
 release run of the release 1.2 metal version (r15), whose record gave 20 of 20 from the run before it.
 In both r17 runs the sign-off command set mutant 107 aside by its rule for changes to a RAM's idle pins
@@ -738,9 +743,11 @@ Its sign-off run on the first full pass (run r19) gave:
    * - scan shift through every chain, reset from an unknown state (RTL and final netlist)
      - passed; 5,216 flops in eight chains
 
-The released layout (run r21) gave the same bench, coverage and mutant figures, 24 of 24 in gate
-simulation, and passed the equivalence, RTL, scan shift and reset checks; its eight scan chains hold 5,212 flops,
-110 of them spares (5,216 with 114 spares in r19).
+The released layout (run r23, with the APB side's patch) gave the same bench figures, 99.1% of lines
+(645 of 651) and 98.6% of branches (277 of 281), mutants 29 of 30 and 20 of 20 (the survivor is the
+initial value of tenant 130's one-over bit; r21's draw caught all 30), 24 of 24 in gate simulation, and
+passed the equivalence, RTL, scan shift and reset checks; its eight scan chains hold 5,211 flops, 110
+of them spares (5,216 with 114 spares in r19).
 
 The list of lines and branches that no run reaches is the second base's of run r18, line for line. At
 8 ways the bench's fairness buckets keep two protected ways each, and the bound passes at a deviation
