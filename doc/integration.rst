@@ -107,7 +107,7 @@ Clocks and resets
 - ``clk`` must arrive at 1.0 GHz (the grade: at most 1.2 GHz, an 833 ps period) and ``pclk`` at
   100 MHz. They are asynchronous, and every crossing between them is inside the block.
 - Both clocks must run while either reset is asserted, since the block resets synchronously behind its
-  own synchronizers.
+  own synchronizers. ``pclk`` may stop between APB accesses.
 - ``rst_n`` and ``presetn`` must each stay low for at least 3 ``pclk`` plus 3 ``clk`` cycles (33 ns at
   the nominal clocks). The derivation is in the interface note, section Resets.
 - Releases 1.0 to 1.2 only: ``presetn`` that falls while a back-to-back APB access waits for the

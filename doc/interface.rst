@@ -153,8 +153,10 @@ which ``req_ready`` is high is even; the testbench must not assume which absolut
 ``req_ready`` is high exactly when all of the following hold for the coming even edge: the core is out of
 reset, initialisation and FLUSH are not running, ``CTRL.ENABLE`` is 1, no flush is waiting to start, no
 APB quota access has claimed the slot, and the response queue and the slow-path queue each have a place
-that no earlier request has reserved. With ``rsp_ready`` and ``slow_ready`` held high and no APB quota
-access, ``req_ready`` is high in every second cycle, which gives one operation every two cycles.
+that no earlier request has reserved. A request reserves a place in each queue when it transfers, and
+gives each back when its response or record transfers, or its slow-path place at edge 5 if it sends no
+record. With ``rsp_ready`` and ``slow_ready`` held high and no APB quota access, ``req_ready`` is high
+in every second cycle, which gives one operation every two cycles.
 
 Latency
 ~~~~~~~
@@ -201,6 +203,9 @@ or INSERT of a present key may change it (see Tenant guard); it never makes the 
 Times are in epochs. ``EPOCH`` is a register that software advances. An entry has expired when its
 timeout epoch lies before EPOCH, that is when the 16-bit difference ``timeout - EPOCH``, read as a signed
 number, is negative. New and renewed entries get the timeout epoch ``EPOCH + TIMEOUT`` (modulo 2^16).
+An EPOCH or TIMEOUT write lands between two requests, and which two is free. One that lands between
+edges 3 and 4 of a request gives it the old EPOCH for its expiry test and victim choice and the new one
+for the timeout that it writes.
 
 Quota
 ~~~~~
@@ -542,8 +547,9 @@ Control
 - Writing ``CTRL.FLUSH`` = 1 stops accepting requests, waits until every accepted request has written
   its results (responses and records may still be queued), then clears every valid, reference and age
   bit, every count, every CLOCK hand and the over-quota vector in 256 cycles. Limits and registers keep
-  their values. Requests are accepted again once it ends, if ENABLE is 1. A FLUSH written while one runs
-  is ignored.
+  their values. Requests are accepted again once it ends, if ENABLE is 1. A flush asked for while
+  initialisation or a flush runs or waits to start is ignored, and KEY_STALE is cleared. A CTRL write
+  that asks for a flush both ways runs one.
 - Writing ``CTRL.ENABLE`` from 0 to 1 while KEY_STALE is 1 runs a flush first. Every flush, however
   started, clears KEY_STALE when it starts.
 - Quota accesses and register accesses work while ENABLE is 0.
@@ -555,7 +561,8 @@ APB crossing
 
 Register state lives in the ``clk`` domain. The APB side takes an access from its first cycle with
 ``apb_psel`` high, since address, data and direction are valid from the setup phase, and raises
-``apb_pready`` only in the access phase; ``apb_penable`` and ``apb_paddr[1:0]`` are therefore not read. The APB side turns each access into a four-phase request
+``apb_pready`` only in the access phase, but for one case under ``presetn`` (see APB reset);
+``apb_penable`` and ``apb_paddr[1:0]`` are therefore not read. The APB side turns each access into a four-phase request
 and acknowledge across the two clocks, with two-flop synchronizers on the request and the acknowledge
 and the address, data and direction held stable while the request is high. Every access has wait states
 (``apb_pready`` low) until the core's acknowledge has crossed back; a quota access waits for its slot as
@@ -572,7 +579,9 @@ own two-flop synchronizer of each reset that concerns it, for assertion and rele
 synchronized into ``clk`` and into ``pclk``, ``presetn`` into ``pclk``. Every flip-flop behind a
 synchronizer is reset synchronously, so both clocks must run while a reset is asserted. The synchronizer
 outputs also hold ``req_ready``, ``rsp_valid``, ``slow_valid`` and ``apb_pready`` low, so no port
-completes a transfer while the logic behind it is in reset.
+completes a transfer while the logic behind it is in reset. Both resets must be asserted at power-up:
+without ``presetn`` the APB side starts from an unknown state and can raise ``apb_pready`` with
+``apb_psel`` low during the core reset.
 
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -609,6 +618,13 @@ this. Their APB side keeps such an access after ``apb_psel`` falls and can start
 ``pclk`` edges before it sees ``presetn``, with the direction, address and data that the bus shows
 then, so a write shown there lands (README, Design state).
 
+The APB side sees ``presetn`` only through its synchronizer, from the second ``pclk`` edge after it
+falls (the third if that edge samples it metastable), while the master in reset drops ``apb_psel`` at
+once. An access that completes before then, by its acknowledge or by the refusal under a core reset,
+still raises ``apb_pready`` for one ``pclk`` cycle, in which ``apb_psel`` may already be low. This is
+the one case in which ``apb_pready`` rises outside an access phase; APB ignores PREADY there, and the
+master is in reset.
+
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
@@ -620,8 +636,9 @@ Let Tp = 10 ns (``pclk``) and Tc = 1 ns (``clk``).
 - ``presetn`` must stay low for at least 3 Tp + 3 Tc (33 ns): three ``pclk`` edges for the APB side to
   see it and drop the request, then three ``clk`` edges for the core's request synchronizer to see the
   request low.
-- After either reset releases, an APB access may start in the first ``pclk`` cycle: it waits in its
-  wait states until the core has initialised or until the crossing is free.
+- After either reset releases, an APB access may start in the first ``pclk`` cycle; it waits in its
+  wait states until the crossing is free. A quota access waits until initialisation has ended, and any
+  other access completes meanwhile (STATUS.BUSY reads 1).
 
 Both resets may be asserted together, in either order and overlapping in any way; the slice then ends in
 the state of a core reset, and every APB access in flight completes with PSLVERR or not at all
