@@ -8,7 +8,7 @@ evictions and aged-out entries to the slow path. It is built flat in ASAP7 at 1.
 and about 30,300 placed cells, and as a 1.2 GHz speed grade in the same outline. Release 1.2 gives the
 grade a tape-out base with spare cells and makes one functional change on it in metal alone. Release
 1.3 is the 1.2 GHz part's second base: that change in RTL, and the clock of every macro gated by its
-own enable, which takes the workload's power from 209.2 to 160.7 mW. Release 1.4 is an 8-way
+own enable, which takes the workload's power from 209.2 to 160.8 mW. Release 1.4 is an 8-way
 derivative of the second base (2,048 entries, 18 macros) in an outline of its own.
 
 ![Final frozen layout: macros, placed cells, pins on the west and south edges, power straps (run r07)](doc/ct_slice_layout.png)
@@ -16,17 +16,20 @@ derivative of the second base (2,048 entries, 18 macros) in an outline of its ow
 ## Releases
 
 Each release is named by the commit of its sources and the commit of its records. Every version stays
-buildable: one `make signoff` from a clean checkout builds all of them and judges each.
+buildable: one `make signoff` from a clean checkout builds all of them and judges each. Releases 1.3
+and 1.4 carry the APB side's repair (interface note, APB reset) in new layouts; releases 1.0 to 1.2
+keep their released RTL and layouts, on which the current bench's reset run fails, so they stay open
+on that run (Design state).
 
 | Release | Version | Sign-off level | Sources | Records | Verdict |
 |---|---|---|---|---|---|
-| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
-| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
-| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15, r17, r18, r20 and r22 |
-| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22 |
-| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22 |
-| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | af60a49 (with the patches in `metal/` and `lp/`) | 25bc756 | SIGNOFF PASS and release bars passed (r17), SIGNOFF PASS again in r18, r20 and r22 |
-| 1.4 | 8-way derivative | `ct_slice_w8` | 277e9d4 (with the patches in `metal/`, `lp/` and `w8/`) | c8d6914 | SIGNOFF PASS and release bars passed (r21), SIGNOFF PASS again in r22 |
+| 1.0 | frozen | `ct_slice-frozen` | aaa8fd8 | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22; kept as released, without the APB side's repair: SIGNOFF OPEN in r23 and r24, on the reset run of the current bench (pending) |
+| 1.0 | ECO | `ct_slice-eco` | aaa8fd8 (with the patches in `eco/`) | b03ba00 | SIGNOFF PASS and release bars passed (r07), both repeated in r11 and r13, SIGNOFF PASS again in r15, r17, r18, r20 and r22; kept as released, without the APB side's repair: SIGNOFF OPEN in r24, on the reset run of the current bench (pending) |
+| 1.1 | 1.2 GHz grade | `ct_slice_1g2` | 3c22fc9 (with the patches in `eco/` and `grade/`) | 4905b97 | SIGNOFF PASS and release bars passed (r13), SIGNOFF PASS again in r15, r17, r18, r20 and r22; kept as released, without the APB side's repair: SIGNOFF OPEN in r24, on the reset run of the current bench (pending) |
+| 1.2 | base with spare cells | `ct_slice_1g2s-base` | 2db5e11 (the grade's sources) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22; kept as released, without the APB side's repair: SIGNOFF OPEN in r24, on the reset run of the current bench (pending) |
+| 1.2 | metal (tenant guard) | `ct_slice_1g2s-metal` | 2db5e11 (with the patches in `metal/`) | 1890d9c | SIGNOFF PASS and release bars passed (r15), SIGNOFF PASS again in r17, r18, r20 and r22; kept as released, without the APB side's repair: SIGNOFF OPEN in r24, on the reset run of the current bench (pending) |
+| 1.3 | second base (gated macro clocks) | `ct_slice_1g2lp` | 81b89a6 (with the patches in `metal/` and `lp/`) | 308b3f3 | with the APB side's repair: SIGNOFF PASS and release bars passed (r23), SIGNOFF PASS again in r24; first released as af60a49 and 25bc756 (r17), without it |
+| 1.4 | 8-way derivative | `ct_slice_w8` | 81b89a6 (with the patches in `metal/`, `lp/` and `w8/`) | 308b3f3 | with the APB side's repair: SIGNOFF PASS and release bars passed (r23), SIGNOFF PASS again in r24; first released as 277e9d4 and c8d6914 (r21), without it |
 
 - **Frozen**: the design as signed off first, with the clock structure of run r05. Its RTL, constraints
   and layout scripts build the database that the ECO starts from.
@@ -44,9 +47,10 @@ buildable: one `make signoff` from a clean checkout builds all of them and judge
   INSERT past its quota step, whose key is held by another tenant is answered REJECT_TENANT (code 11)
   and changes nothing (interface note, Tenant guard). Every cell, fill and every untouched net is the
   base's; `doc/eco.rst` is the note of the change.
-- **1.3 second base**: the metal version's function, cycle for cycle at every port, from RTL (the
-  metal version's copy with the gating patch in `lp/`), laid out afresh on the grade's floorplan,
-  macro places and grid with the release 1.2 spare plan, in the release 1.2 base's outline, pins and
+- **1.3 second base**: the metal version's function, cycle for cycle at every port, except that its
+  APB side takes a transfer only while `apb_psel` is high (interface note, APB reset), from RTL (the
+  metal version's copy with the gating patch and the APB side's patch in `lp/`), laid out afresh on
+  the grade's floorplan, macro places and grid with the release 1.2 spare plan, in the release 1.2 base's outline, pins and
   pin order. Each of the 23 macro clock pins has a clock gate of its own, enabled by exactly that pin's
   enable and placed with its buffer at the pin (implementation plan, Second base at 1.2 GHz). It runs
   the metal version's bench and vectors unchanged.
@@ -71,76 +75,74 @@ with the record check. The base's spare plan and the metal stage were chosen by 
 
 ![Release 1.2 base with its spare cells and clusters marked (run r15)](runs/r15_spares.png)
 
-Release 1.3 is the second base as run r17 built it from a clean checkout of af60a49, with releases
-1.0 to 1.2 in the same run: SIGNOFF PASS on all six versions, with the final DEFs of releases 1.0 to 1.2
-byte for byte those of r15 and their rows of `runs/signoff.csv` unchanged. `signoff run --release`
-then passed on the second base of that build, with the record check. Its layout is that of trial d of
-run r16.
+Release 1.3 is the second base as run r23 built it from commit 81b89a6, with the APB side's repair:
+SIGNOFF PASS with `--record` (figures in 308b3f3), then `signoff run --release` on the same build with
+the record check. Its layout is new, on the same floorplan, macro places, grid, outline, pins and pin
+order, and its settings add one repair of the scan-enable tree after the clock tree (run record r23).
+Run r24 rebuilt it with all seven versions from a clean checkout of 308b3f3.
 
-![Release 1.3 second base with its spare clusters and macro clock gates marked (run r17)](runs/r17_second_base.png)
+![Release 1.3 second base with its spare clusters and macro clock gates marked (run r23)](runs/r23_second_base.png)
 
 Run r18 rebuilt all six versions from a clean checkout of f5c3c22, whose bench takes its way count as
 a setting and whose quota run shows every tenant's over-quota clear at the ports: SIGNOFF PASS on all
-six, with final DEFs byte for byte those of r17 and `runs/signoff.csv` unchanged. The release rows keep
-their sources and records; the bench that judges them is now that of f5c3c22.
+six, with final DEFs byte for byte those of r17 and `runs/signoff.csv` unchanged. The bench that judges
+every version is now the one locked at ab74d65, whose reset run also sweeps `presetn` over a
+back-to-back APB access.
 
-Release 1.4 is the 8-way derivative (`ct_slice_w8`) as run r21 built it from commit 277e9d4: SIGNOFF
-PASS with `--record` (29 passed, figures in c8d6914), then `signoff run --release` on the same build
-with the record check (30 passed). Its first full pass (r19, repeated by r20 with all seven versions)
-passed at +11.9 ps of setup at SS; the closure pass of r21 takes it to +44.2 ps by keeping setup in hand
-in the hold repair, which had padded the 256x64 read paths, and by feeding the macro clock gates so that
-the 256x64 pins reach their lead, on the same outline, pins, pin order, macro places and grid (run
-record r21). Run r22 then rebuilt all seven versions from a clean checkout of c8d6914: SIGNOFF PASS on
-each, with the final DEFs of the six earlier versions byte for byte those of r20 and the derivative's
-that of the release run, and `runs/signoff.csv` unchanged.
+Release 1.4 is the 8-way derivative (`ct_slice_w8`) as run r23 built it from commit 81b89a6, with the
+APB side's repair: SIGNOFF PASS with `--record` (figures in 308b3f3), then `signoff run --release` on
+the same build with the record check. Its layout is new, with the closure settings of r21, on the
+same outline, pins, pin order, macro places and grid; its worst setup at SS is +32.5 ps, against +44.2
+ps on the layout of r21 (run record r23). Run r24 rebuilt it with all seven versions from a clean
+checkout of 308b3f3.
 
-![Release 1.4 derivative as released, with its spare clusters and macro clock gates marked (run r21)](runs/r21_derivative.png)
+![Release 1.4 derivative as released, with its spare clusters and macro clock gates marked (run r23)](runs/r23_derivative.png)
 
 ## Targets and results
 
-| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r17) | 1.4 derivative (r21) |
+| Target | Limit (1.0; grade where it differs) | Frozen (r07) | ECO (r07) | 1.2 GHz grade (r13) | 1.2 base (r15) | 1.2 metal (r15) | 1.3 second base (r23) | 1.4 derivative (r23) |
 |---|---|---|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps | +33.6 ps | +44.2 ps |
-| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps | +8.8 ps | +14.1 ps |
-| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps | +644.2 ps | +651.5 ps |
+| core clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; 1.2 GHz (833 ps), slack >= 0 | +80.5 ps | +39.4 ps | +31.4 ps | +19.1 ps | +19.1 ps | +31.4 ps | +32.5 ps |
+| hold at FF, 8 ps uncertainty, functional and shift modes | slack >= 0 | +7.6 ps | +7.6 ps | +2.0 ps | +8.7 ps | +8.4 ps | +11.2 ps | +14.0 ps |
+| scan shift mode, both clocks at 100 MHz | setup slack >= 0 | +776.5 ps | +776.5 ps | +665.3 ps | +655.6 ps | +655.6 ps | +650.2 ps | +651.5 ps |
 | port budgets, request, response, slow path | 450, 400, 550 ps; 375, 333, 550 ps | met | met | met | met | met | met | met |
 | throughput, sustained workload | <= 2000 cycles per 1000 operations | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 | 2000 |
 | lookup hit latency without contention | <= 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 |
 | ways (macros) | 6 to 10 (14 to 22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 10 (22) | 8 (18) |
-| cells | at most 50,000 synthesized (twice the estimate of 25,000); 45,400 planned for the derivative | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) | 25,879 synthesized, 37,869 placed (924 spares and 66 tie cells among them) | 23,111 synthesized, 31,824 placed (770 spares and 55 tie cells among them) |
+| cells | at most 50,000 synthesized (twice the estimate of 25,000); 45,400 planned for the derivative | 25,217 synthesized, 30,321 placed | 25,275 synthesized, 30,611 placed | 25,793 synthesized, 32,068 placed | 25,793 synthesized, 36,909 placed (910 spares and 65 tie cells among them) | 25,663 synthesized (the change's RTL), 36,909 placed (the base's) | 25,896 synthesized, 37,399 placed (952 spares and 68 tie cells among them) | 22,787 synthesized, 31,824 placed (770 spares and 55 tie cells among them) |
 | die area, fixed at RTL freeze | 52,260 to 52,264 um2; derivative 43,582 to 43,586 um2 | 52,262 um2 (278.91 x 187.38 um) | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 52,262 um2 | 43,584 um2 (254.61 x 171.18 um), its own outline, in the locked band |
 | outline, pins, pin order | the ECO version's (grade); the grade's (base); the base's (metal); the 1.2 base's (second base); the second base's pin order (derivative) | - | - | unchanged | unchanged | unchanged | unchanged | pin order of the second base (0 changes) |
-| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares | 54.8%, 54.5% without the spares | 53.8%, 53.5% without the spares |
-| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left | 924 in 66 clusters, 2.51% of the other 36,879 placed logic cells; farthest logic cell 26.1 um | 770 in 55 clusters, 2.48% of the other 30,999 placed logic cells; farthest logic cell 26.4 um |
+| utilization over a 1.5:1 rectangle | 54% | 53.5% | 53.6% | 53.9% | 54.7%, 54.4% without the spares | 54.7%, 54.4% without the spares | 54.8%, 54.5% without the spares | 53.8%, 53.6% without the spares |
+| spare cells | about 2% of the placed logic cells, every one within about 25 um of a cluster | - | - | - | 910 in 65 clusters, 2.53% of the other 35,934 placed logic cells; farthest logic cell 27.3 um | 92 in use (91 gates, 1 flop), 818 left | 952 in 68 clusters, 2.62% of the other 36,379 placed logic cells; farthest logic cell 26.9 um | 770 in 55 clusters, 2.48% of the other 30,999 placed logic cells; farthest logic cell 25.0 um |
 | metal-only change | base layers, pins, pin order and outline unchanged; M8 and M9 held | - | - | - | - | met; V7, M8, V8 and M9 held; M1 to M7 and V1 to V6 changed | - | - |
-| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells | 13.1% of logic cells | 9.4% of logic cells |
-| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points | 1.27% (8.9 mV) on the grade's feed points | 1.18% (8.24 mV) on its own feed points, pad rows laid out from the north edge |
-| power on the workload run | at most 185 mW for the second base, 140 mW for the derivative | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW | 160.7 mW | 130.5 mW |
-| power by class: macro, then internal, switching and leakage of the cells and macros, then clock, sequential and combinational logic | - | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.4 mW | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.5 mW | 197.5; 79.8, 6.2, 2.9; 2.6, 3.0, 5.2 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 149.2; 32.0, 6.4, 2.9; 2.6, 3.3, 5.6 mW | 121.0; 26.4, 5.1, 2.4; 2.3, 2.9, 4.3 mW |
-| macro clock gating | each macro clock pin behind its own gate, enabled by that pin's enable | - | - | - | - | - | 23 gates; enabled share 0.360 (256x128), 0.361 (256x64), 0.631 (256x32), 0.097 and 0.067 (quota read and write); lead -15 to +58 ps; pin slew at most 28.6 ps; worst enable slack +115.4 ps (flow, SS) | 19 gates; enabled share 0.361 (256x128), 0.362 (256x64), 0.622 (256x32), 0.096 and 0.058 (quota read and write); lead -10 to +64 ps (256x64 +43 to +63 ps); pin slew at most 28.7 ps; worst enable slack +167.1 ps (flow, SS) |
+| SLVT share | at most 35% of cells | 3.2% of logic cells | 3.7% of logic cells | 9.4% of logic cells | 8.1% of logic cells | 8.1% of logic cells | 9.0% of logic cells | 10.5% of logic cells |
+| static IR drop per rail | at most 3%, macro power scaled to 1.2 GHz for the grade | 2.61% (18.2 mV) at the chip-grid feed points | 2.61% (18.2 mV) | 2.17% (15.2 mV) with the chip's pad rows across the north and south edges; 3.12% on release 1.0's feed points (r09) | 2.17% (15.2 mV) on the grade's feed points | 2.17% (15.2 mV) on the grade's feed points | 1.27% (8.9 mV) on the grade's feed points | 1.17% (8.22 mV) on its own feed points, pad rows laid out from the north edge |
+| power on the workload run | at most 185 mW for the second base, 140 mW for the derivative | 174.3 mW | 174.4 mW | 208.3 mW | 209.2 mW | 209.2 mW | 160.8 mW | 130.6 mW |
+| power by class: macro, then internal, switching and leakage of the cells and macros, then clock, sequential and combinational logic | - | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.4 mW | 165.2; 66.6, 5.4, 2.9; 2.1, 2.6, 4.5 mW | 197.5; 79.8, 6.2, 2.9; 2.6, 3.0, 5.2 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 197.5; 80.5, 6.4, 2.9; 3.1, 3.2, 5.4 mW | 149.2; 32.1, 6.4, 2.9; 2.9, 3.2, 5.5 mW | 121.0; 26.5, 5.2, 2.4; 2.4, 2.9, 4.4 mW |
+| macro clock gating | each macro clock pin behind its own gate, enabled by that pin's enable | - | - | - | - | - | 23 gates; enabled share 0.360 (256x128), 0.361 (256x64), 0.631 (256x32), 0.097 and 0.067 (quota read and write); lead +2 to +59 ps; pin slew at most 28.5 ps; worst enable slack +102.8 ps (flow, SS) | 19 gates; enabled share 0.361 (256x128), 0.362 (256x64), 0.622 (256x32), 0.096 and 0.058 (quota read and write); lead -5 to +70 ps (256x64 -5 to +68 ps, 256x128 +18 to +66 ps); pin slew at most 28.5 ps; worst enable slack +143.3 ps (flow, SS) |
 | routing layers | signals M1 to M7, grid on M8 and M9 | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals | M2 to M7 signals; the change on M2 to M5 | M2 to M7 signals | M2 to M7 signals |
 | DRC and LVS | no marker beyond a stock block's | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean | 0 and clean |
-| RTL coverage | 90% of lines and branches | 99.1% and 98.5% | 99.1% and 98.5% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% | 99.1% and 98.6% |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; 30 of 30 in r18, 29 again in r20, 30 in r22 | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20 | 29 of 30 and 20 of 20; 19 of 20 in the control group in r22 | 29 of 30 and 20 of 20; 19 of 20 in the control group in r22 | 30 of 30 and 20 of 20 |
-| bench and gate simulation | every run passes | pass (r18: 12 of 12 runs; 24 of 24 on the netlists) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24) | pass (r18: 12 of 12; 24 of 24); at 8 ways on a copy of its RTL, 12 of 12 (`make bench-w8`) | pass (r21: 12 of 12 runs at 8 ways; 24 of 24) |
+| RTL coverage | 90% of lines and branches | 99.1% and 98.5% (r18); not measured on the current bench (pending) | 99.1% and 98.5% (r18); not measured on the current bench (pending) | 99.1% and 98.6% (r18); not measured on the current bench (pending) | 99.1% and 98.6% (r18); not measured on the current bench (pending) | 99.1% and 98.6% (r18); not measured on the current bench (pending) | 99.1% and 98.6% | 99.1% and 98.6% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 20 of 20; 30 of 30 in r18, 29 again in r20, 30 in r22; not measured on the current bench (pending) | 30 of 30 and 20 of 20; not measured on the current bench (pending) | 29 of 30 and 20 of 20; not measured on the current bench (pending) | 29 of 30 and 20 of 20; not measured on the current bench (pending) | 29 of 30 and 20 of 20; 19 of 20 in the control group in r22; not measured on the current bench (pending) | 30 of 30 and 20 of 20 | 29 of 30 and 20 of 20 |
+| bench and gate simulation | every run passes | pass (r18: 12 of 12 runs; 24 of 24 on the netlists); the reset run of the current bench fails (r24, pending) | pass (r18: 12 of 12; 24 of 24); the reset run of the current bench fails (r24, pending) | pass (r18: 12 of 12; 24 of 24); the reset run of the current bench fails (r24, pending) | pass (r18: 12 of 12; 24 of 24); the reset run of the current bench fails (r24, pending) | pass (r18: 12 of 12; 24 of 24); the reset run of the current bench fails (r24, pending) | pass (r23: 12 of 12 runs; 24 of 24); at 8 ways on a copy of its RTL, 12 of 12 (`make bench-w8`) | pass (r23: 12 of 12 runs at 8 ways; 24 of 24) |
 | ECO size (frozen check) | goals set from the change | - | 309 cells added, 19 removed, 0 resized, 0 moved, 507 nets rerouted | - | - | 1 spare renamed (1 added, 1 removed), 0 resized, 0 moved, 183 nets rerouted | - | - |
 
 The frozen and ECO figures come from run r07 on commit aaa8fd8 and were repeated exactly by runs r11,
-r12, r13 and r15. The bench, gate simulation, coverage and mutant figures of every version were
-repeated by run r18 on commit f5c3c22 with the current bench, and only the frozen version's mutant
-count moved (the sign-off command set its survivor aside in that run's draw). The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
+r12, r13 and r15. The bench, gate simulation, coverage and mutant figures of releases 1.0 to 1.2 were
+repeated by run r18 on commit f5c3c22 with the bench of that time, and only the frozen version's mutant
+count moved (the sign-off command set its survivor aside in that run's draw); the current bench's
+reset run fails on their RTL, so coverage and mutants are no longer measured on them (Design state). The grade's come from run r13 on commit 3c22fc9; its layout figures equal those of r11
 (dbbf29b) and r12 (a612d89), whose final DEF r13 and r15 repeated byte for byte, and its IR figure on
 release 1.0's feed points is from r09. The release 1.2 figures come from run r15 on commit 2db5e11, the
 spare figures from `scripts/report_spares.py` on its final DEFs, and the trials that chose the spare
 plan are in r14. Figures from runs that rest on the SRAMs' typical-only timing views
 (every path through a macro) are estimates. The run table and a record of each run are in `runs/`;
-`runs/signoff.csv` holds the recorded figures of the six versions. The second base's figures come from
-run r17 on commit af60a49: its macro clock figures from `make lp-macro-clocks` on that layout (the
-flow's parasitics, SS), its enabled shares from `scripts/macro_power.py` on r17's power run, and the
-trials that led to it are in r16. The power by class of the earlier versions is from their r15 runs. The derivative's figures come from
-run r21 on commit 277e9d4 (the sign-off command's `--record` run, repeated by the `--release` run, its
-spare report, its macro clock report and `scripts/macro_power.py` on that run); its first full pass,
-r19 on 3c062f0, is in the run record r19.
+`runs/signoff.csv` holds the recorded figures of the seven versions. The figures of the second base
+and the derivative come from run r23 on commit 81b89a6 (the sign-off command's `--record` run of each,
+repeated by its `--release` run, the spare report, `make lp-macro-clocks` and `make w8-macro-clocks`
+on the final layouts, with the flow's parasitics at SS, and `scripts/macro_power.py` on the recorded
+runs); the second base's first layout is in r16 and r17, the derivative's in r19 and r21. The power by
+class of the earlier versions is from their r15 runs.
 The macro class is the macros' Liberty power with the fixed macro power for IR drop (119.4 mW at 1.2
 GHz); the internal, switching and leakage figures leave that fixed power out, and clock, sequential,
 combinational and macro add up to the total.
@@ -154,7 +156,8 @@ The test command, which CI runs, is:
 It runs the reference model's tests, compares the locked limits and makes every version's sources.
 Then, side by side in lanes of their own, it runs the sign-off command's function group (design,
 bench, coverage, mutants) on the RTL of each release 1.0 version, the grade, the release 1.2 metal
-version, the second base and the 8-way derivative (the release 1.2 base has the grade's RTL); it
+version, the second base and the 8-way derivative (the release 1.2 base has the grade's RTL; on
+releases 1.0 to 1.2 the reset run and the checks that need it stay open, as `tb/pending` lists); it
 synthesizes and places the frozen version, the grade, the second base and the derivative, checks each
 placed floorplan and its scan chains against the plan, proves each placed netlist equal to its RTL and
 runs the sign-off command's early checks on each placed layout; and it proves the grade's three changed
@@ -180,7 +183,9 @@ mode and the pin-order file, which is the same file in all seven). It then runs 
 each version and the project's own checks on each final netlist. It took 73 minutes on 15 cores for
 the first six versions in run r18, 84 minutes for all seven in run r20, with CI beside it, and 82
 minutes for all seven in run r22 with the machine to itself. Each layout
-stage is a file target on the content of its inputs, so only what changed is built again. The target
+stage after synthesis is a file target on the content of its inputs, so only what changed is built
+again; synthesis follows the dates of a version's sources, so making a version's sources again, even
+with unchanged content, runs its synthesis and every stage after it again. The target
 fails on any failed check; a verdict of SIGNOFF OPEN, which the sign-off command gives when only rows
 of the pending list fail, exits with status 0 like a pass, so only a SIGNOFF PASS line signs a
 version off.
@@ -236,8 +241,9 @@ and fails on any other driver. The design is flat, so there is no timing across 
 
 - RTL freeze: commit bca3979. The frozen release's RTL has not changed since. The ECO's RTL and test
   changes are patches in `eco/`, the grade's timing changes a patch in `grade/`, the tenant guard's
-  RTL and bench changes patches in `metal/`, and the macro clock gates of the second base a patch in
-  `lp/`, and the derivative's `WAYS` default a patch in `w8/`, each applied to a copy under `build/`.
+  RTL and bench changes patches in `metal/`, the macro clock gates of the second base and its APB
+  side's repair (from commit a1e68f0, on the reset run's failure) patches in `lp/`, and the
+  derivative's `WAYS` default a patch in `w8/`, each applied to a copy under `build/`.
   RTL freeze of the derivative: commit 68aa30d, which added its patch; a later RTL change needs a
   reason from a report, a review or a failing test. The reference model
   has the tenant guard as a setting that is off for every earlier version.
@@ -254,9 +260,14 @@ and fails on any other driver. The design is flat, so there is no timing across 
   which ten of the 23 pins reach in part. The grade keeps the 50 ps lead, derived again at 833 ps. In
   the second base each macro clock pin hangs on its own gate and buffer at the pin, and the gate's
   clock input is moved to reach the lead.
-- Open items: none. The pending lists are empty for all six versions (r18) and for the derivative
-  (r19, r21). Closed with release 1.4: the derivative's outline is locked as a band, its worst setup
-  went from +11.9 to +44.2 ps at SS (r21), its hand-off set is built and checked, and it is released.
+- Open items: releases 1.0 to 1.2 keep their released RTL and layouts, on which the current bench's
+  reset run fails. Their APB side keeps an access after `apb_psel` falls, so `presetn` falling while a
+  back-to-back access waits for the last acknowledge to drop can start that access's request with
+  what the bus of a master in reset shows, and a write shown there lands (interface note, APB reset;
+  run r23). `tb/pending` lists that run on their RTL and both netlists, and the coverage and mutant
+  checks, which need every run to pass, so their sign-off verdict is SIGNOFF OPEN, with every other
+  check and their recorded figures passing (r24). Releases 1.3 and 1.4 carry the repair, with new
+  layouts, and have no open item.
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
   mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
   of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
@@ -277,9 +288,11 @@ and fails on any other driver. The design is flat, so there is no timing across 
   otherwise is argued from the RTL and shown by the bench under the kit's read rule, not proved; the
   module proofs assume both copies start equal and hold `scan_en` low, and the wiring of the capture
   rule in `ct_slice` was read, not proved; the 256x128 macros, whose clock pins sit at the field's
-  north edge, reach a lead of -15 to +24 ps against the 50 ps aimed at (r17); hold at FF is +8.8 ps at
-  a scan input, so the request inputs keep at least the release 1.2 base's +8.7 ps by a small margin;
-  the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs.
+  north edge, reach a lead of +2 to +54 ps against the 50 ps aimed at (r23); hold at FF is +11.2 ps at
+  a scan input; the buffer at each macro pin is the tree builder's BUFx12, larger than the pin needs;
+  the scan-enable tree is repaired for the transitions of `scan_en` only once, after the clock tree, so
+  buffers that later repairs add to it are sized with `scan_en` held (worst SE transition 242 ps in the
+  flow against the 320 ps limit, r23).
 - A second survivor that no test reaches: `u_quota.clear` stuck at 0 for one tenant's over-quota flag,
   drawn in the control group and surviving in the release run of the release 1.2 metal version (r15)
   and in the trials r16, set aside by the sign-off command's rule from r17 to r20, and drawn again and
@@ -290,14 +303,16 @@ and fails on any other driver. The design is flat, so there is no timing across 
   proved (verification notes, Over-quota clear). The quota run now shows every tenant's return to its
   limit at the ports, and it catches a clear that is lost altogether, which the bench before this
   missed for tenant 130.
-- Weaknesses of the derivative (r21): the 256x128 pins of ways 6 and 7 run 10 ps behind the register
-  mean, since no early tree net lies within 100 um of their gates at the field's north-east corner,
-  while their reads keep +125 ps; the closure keeps 25 ps of setup in hand in every repair, which the
-  hold repair can no longer spend, and the worst hold at FF is +14.1 ps at a scan input; the CLOCK
+- Weaknesses of the derivative (r23): way 7's 256x64 pin runs 4.9 ps behind the register mean, where
+  the layout of r21 gave every 256x64 pin 43 to 63 ps of lead, and the 256x64 reads keep +40.8 ps (flow)
+  against +71.7 ps in r21; its worst setup is +32.5 ps at SS, against +44.2 ps in r21, on a port path;
+  the closure keeps 25 ps of setup in hand in every repair, which the hold repair can no longer spend,
+  and the worst hold at FF is +14.0 ps at `req_valid`; the scan-enable tree is repaired with `scan_en`
+  free only after the clock tree, as in the second base (worst SE transition 240 ps in the flow); the CLOCK
   column is moved off the M5 track phase because the quota file's pins failed detailed routing under a
   track, a cause read from the router's markers and confirmed by one pass, not by a study of pin access;
   tree buffers beyond 24 um of every spare cluster are moved towards one after the tree is built, and
-  buffers that the repairs add later can lie farther (26.4 um at worst); the IR figure needs the chip's
+  buffers that the repairs add later can lie farther (25.0 um at worst in r23); the IR figure needs the chip's
   pad rows laid out from the derivative's north edge (integration notes, Power grid).
 
 ## Layout of the repository
@@ -314,7 +329,7 @@ and fails on any other driver. The design is flat, so there is no timing across 
 | `eco/` | the ECO's RTL and bench patches and its make stages |
 | `grade/` | the 1.2 GHz grade's RTL patch, make stages and module proofs |
 | `metal/` | the tenant guard's RTL and bench patches, its source script and the release 1.2 make stages |
-| `lp/` | the second base's gating patch, source script, make stages, module proofs and kit-rule macro models |
+| `lp/` | the second base's gating patch and APB side's patch, source script, make stages, module proofs and kit-rule macro models |
 | `w8/` | the 8-way derivative's `WAYS` patch, source script and make stages |
 | `scripts/` | project checks and support scripts |
 | `signoff/` | sign-off configurations, a file for each version of a configuration, locked limits |
