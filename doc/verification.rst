@@ -597,7 +597,11 @@ read rule (``lp/kit_rule_models``): after an edge with the enable low the read d
 random word, since Verilator has two states. It runs the twelve bench runs of the metal version and of
 the second base, each from its copy's folder and each with a seed of its own, and a run passes only
 if the models also report how many random words they gave. On the metal version, whose macros are
-clocked free, every run passes; the quota run alone gave the quota file 304,329 random words. This
+clocked free, every run but the reset run passes; the quota run alone gave the quota file 304,329
+random words. The metal version's reset run fails on the locked bench as on the project's models (its
+APB side, README, Design state), and it is a listed miss of the target (``KIT_RULE_MISSES``): it still
+runs and prints MISS, and a listed run that passes fails the target, as a run that fails unlisted does.
+Both were seen: listing the second base's reset run, and listing nothing, each failed the target. This
 backs by simulation, over the bench's runs, the argument above that no port depends on
 ``quota_count`` or ``quota_limit`` after an operation that did not read the quota file. On the second
 base the models give no random word, since the gates remove every edge with the enable low, so there

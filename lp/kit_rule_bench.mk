@@ -10,6 +10,10 @@ KIT_RULE_DIR ?= $(LP_BUILD)/kit_rule_bench
 KIT_RULE_MODELS = $(addprefix lp/kit_rule_models/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v \
     fakeregfile_128x64.v)
 KIT_RULE_COPIES ?= metal=$(METAL_DESIGN) lp=$(LP_DESIGN)
+# Listed misses, as copy=run: the metal version keeps the APB side of release 1.2, whose reset run fails
+# on the locked bench (README, Design state). A listed run still runs and prints MISS when it fails; one
+# that passes while listed fails the target, so the list holds only runs that fail.
+KIT_RULE_MISSES ?= metal=resets
 KIT_RULE_SEED ?= 1
 KIT_RULE_PERIOD_NS ?= 1.0
 KIT_RULE_TIMEOUT ?= 120
@@ -77,16 +81,21 @@ lp-kit-rule-bench: metal-source lp-source $(KIT_RULE_MODELS)
 	    seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	    last=$$(grep -v '^- ' $$log | tail -1); \
 	    words=$$(sed -n 's/^- kit read rule: \([0-9]*\) random words at .*/\1/p' $$log | paste -sd+ | bc); \
+	    listed=0; \
+	    for miss in $(KIT_RULE_MISSES); do [ "$$miss" = "$$name=$${run%%,*}" ] && listed=1; done; \
 	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log \
 	        && [ -n "$$words" ]; then \
 	      printf '%-6s pass %6.2f s  seed %-3d %8d random words  %s\n' $$name $$seconds $$seed $$words "$$run"; \
+	      if [ $$listed -eq 1 ]; then \
+	        echo "$$name: run $${run%%,*} passes but is listed in KIT_RULE_MISSES"; failed=1; \
+	      fi; \
 	    else \
 	      reason=$$(grep -m1 'BENCH FAIL' $$log || echo "last line: $$last"); \
 	      [ -n "$$words" ] || [ "$$last" != "BENCH PASS" ] \
 	        || reason="no count of random words from the models"; \
-	      printf '%-6s FAIL %6.2f s  seed %-3d exit %-3d %s  %s\n' $$name $$seconds $$seed $$code "$$run" \
-	        "$$reason"; \
-	      failed=1; \
+	      if [ $$listed -eq 1 ]; then verdict=MISS; else verdict=FAIL; failed=1; fi; \
+	      printf '%-6s %s %6.2f s  seed %-3d exit %-3d %s  %s\n' $$name $$verdict $$seconds $$seed $$code \
+	        "$$run" "$$reason"; \
 	    fi; \
 	    seed=$$((seed + 1)); \
 	  done < $$dir/runs.txt; \
