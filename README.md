@@ -162,7 +162,8 @@ synthesizes and places the frozen version, the grade, the second base and the de
 placed floorplan and its scan chains against the plan, proves each placed netlist equal to its RTL and
 runs the sign-off command's early checks on each placed layout; and it proves the grade's three changed
 modules equal to the ECO version's, the second base's three modules that hold a macro equal to the
-metal version's under the kit's read rule, and runs the bench under that read rule. It also runs the
+metal version's under the kit's read rule, and runs the bench under that read rule (the metal
+version's reset run there is a listed miss, as on the sign-off command). It also runs the
 bench at 8 ways on the derivative's RTL outside the sign-off command (`make bench-w8`), the proofs of
 the over-quota clear and the bench on copies with planted clear faults. The derivative's sources are made in the first lane with the others, since its bench, function and
 placement lanes would otherwise each build them at once. It ends with a line per check
