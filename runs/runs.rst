@@ -375,3 +375,14 @@ grade alone; where a row gives the flow's figure, it says so.
      - 5,491 second base, 4,702 derivative (spares included)
      - 37,399 second base, 31,824 derivative
      - ``r23_apb_reset_repair.rst``
+   * - r24
+     - 308b3f3
+     - seven versions from a clean checkout: SIGNOFF PASS on the second base and the derivative, SIGNOFF OPEN on releases 1.0 to 1.2 (the reset run and the checks that need it, as ``tb/pending`` lists), record check 18 of 18 on all seven, final DEFs as r23's builds
+     - +80.5 frozen, +39.4 ECO, +31.4 grade, +19.1 base and metal, +31.4 second base, +32.5 derivative
+     - 0
+     - +7.6 frozen and ECO, +2.0 grade, +8.7 base, +8.4 metal, +11.2 second base, +14.0 derivative
+     - -
+     - 0
+     - as r18 and r23
+     - as r18 and r23
+     - ``r24_seven_versions.rst``
