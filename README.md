@@ -169,7 +169,8 @@ the over-quota clear and the bench on copies with planted clear faults. The deri
 placement lanes would otherwise each build them at once. It ends with a line per check
 and the total time: 31 checks, 559 seconds in the checks and about 9 minutes 30 seconds in all, on 15
 cores from a clean clone of 3826720 with an empty HOME (the grade's proofs are the longest lane, at
-471 seconds); 8 minutes 24 seconds from b59f5e4, before the closure of the derivative, and 10 minutes
+471 seconds); 13 minutes 33 seconds (807 seconds in the checks) from 6b4f8e3 beside the full sign-off
+run r24, 8 minutes 24 seconds from b59f5e4, before the closure of the derivative, and 10 minutes
 2 seconds from 53469ca beside the full sign-off run r20 (26 checks in 7 minutes 28 seconds from c061319
 before the derivative).
 
@@ -183,7 +184,8 @@ second base, the 8-way derivative, and the seven sets of hand-off views (`build/
 mode and the pin-order file, which is the same file in all seven). It then runs the sign-off command on
 each version and the project's own checks on each final netlist. It took 73 minutes on 15 cores for
 the first six versions in run r18, 84 minutes for all seven in run r20, with CI beside it, and 82
-minutes for all seven in run r22 with the machine to itself. Each layout
+minutes for all seven in run r22 with the machine to itself; run r24 took 107 minutes, with a
+release run and two CI runs beside it. Each layout
 stage after synthesis is a file target on the content of its inputs, so only what changed is built
 again; synthesis follows the dates of a version's sources, so making a version's sources again, even
 with unchanged content, runs its synthesis and every stage after it again. The target
