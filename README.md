@@ -269,8 +269,10 @@ and fails on any other driver. The design is flat, so there is no timing across 
   what the bus of a master in reset shows, and a write shown there lands (interface note, APB reset;
   run r23). `tb/pending` lists that run on their RTL and both netlists, and the coverage and mutant
   checks, which need every run to pass, so their sign-off verdict is SIGNOFF OPEN, with every other
-  check and their recorded figures passing (r24). Releases 1.3 and 1.4 carry the repair, with new
-  layouts, and have no open item.
+  check and their recorded figures passing (r24); the bench under the kit's read rule lists the metal
+  version's reset run as a miss for the same reason. A chip that takes one of them keeps `apb_pwrite`
+  low while `presetn` is asserted, or asserts `presetn` only between accesses (integration notes,
+  Clocks and resets). Releases 1.3 and 1.4 carry the repair, with new layouts, and have no open item.
 - Weaknesses known and left: the macro clock lead of 50 ps is reached only in part (r05, r11); one
   mutant of the frozen RTL, of the grade and of both release 1.2 versions survives (the initial value
   of one tenant's one-over bit), which no input sequence can show, as the verification notes argue; the
