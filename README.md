@@ -169,8 +169,8 @@ the over-quota clear and the bench on copies with planted clear faults. The deri
 placement lanes would otherwise each build them at once. It ends with a line per check
 and the total time: 31 checks, 559 seconds in the checks and about 9 minutes 30 seconds in all, on 15
 cores from a clean clone of 3826720 with an empty HOME (the grade's proofs are the longest lane, at
-471 seconds); 13 minutes 33 seconds (807 seconds in the checks) from 6b4f8e3 beside the full sign-off
-run r24, 8 minutes 24 seconds from b59f5e4, before the closure of the derivative, and 10 minutes
+471 seconds); 8 minutes 49 seconds (524 seconds in the checks) from bcbf795, and 13 minutes 33
+seconds (807 seconds in the checks) from 6b4f8e3 beside the full sign-off run r24, 8 minutes 24 seconds from b59f5e4, before the closure of the derivative, and 10 minutes
 2 seconds from 53469ca beside the full sign-off run r20 (26 checks in 7 minutes 28 seconds from c061319
 before the derivative).
 
