@@ -377,8 +377,6 @@ because its receiver sits across the pipeline (design review, G-4), which leaves
      - one cycle
      - above +40
      - +88.9
-     - +118.6
-     - +43.5
 
 The slacks are the flow's, after routing, with the flow's parasitics. Run r08 lists only the endpoints
 within 40 ps of failing. Figures that rest on the macros' typical views are estimates. The release 1.0
@@ -434,16 +432,12 @@ after routing in run r09.
      - +35.6
    * - writes into the 256x64
      - +61.8
-     - +118.6
-     - +43.5
      - +33.6
    * - writes into the 256x128
      - +134.8
      - +34.7
 
 A lead L moves setup slack from the writes to the reads. The quota file balances at 18.6 ps more lead
-     - +188.8
-     - +26.8
 than it reaches and the 256x64 at 6.2 ps more, while the macro inputs keep 34 to 37 ps of hold above
 the 50 ps that the macros need. We keep L = 50 ps. The scheme reaches leads of -9 to +35 ps at the
 macro pins (13 pins on buffers of their own, r09), as it did in release 1.0.
