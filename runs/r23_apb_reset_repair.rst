@@ -1,5 +1,5 @@
 r23: the APB side's repair in releases 1.3 and 1.4
-================================================
+==================================================
 
 The locked bench's reset run now sweeps 40 ``presetn`` pulses over a back-to-back APB access that waits
 for the acknowledge of the access before it, with the master in reset showing a write of EPOCH on the
